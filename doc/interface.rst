@@ -242,7 +242,9 @@ Errors from the hosts
 
 - A completion with data and EP set places its beats as usual. Those beats are poisoned: their writes leave with EP set, and their data is undefined.
 - A completion with unsuccessful status ends its request. The station makes one poisoned beat for each beat position from ``(256 - Byte Count)/64`` to 3, and counts it in ``UNSUCCESS_COUNT``. The slot is kept out of use after its release until a quarantine time has passed, so that a late completion of the timed-out request can never land in a later use of the slot.
-- A lost completion is for the switch to time out. It must answer with an unsuccessful completion within the completion timeout, ``CPL_TIMEOUT``.
+- A lost completion is for the switch to time out. It must answer with an unsuccessful completion within the completion timeout, ``CPL_TIMEOUT``. The switch sends every successful completion once.
+- An unsuccessful completion must have no data, a Byte Count of 1 to 256 that is a multiple of 64, and the current epoch. Otherwise it is malformed, dropped and counted in ``DROP_COUNT`` only.
+- Where a descriptor breaks several reject rules, the lowest code is reported.
 
 Each beat position of a chunk is landed exactly once by each host, so a chunk always closes after sixteen landings, with only the affected beats poisoned.
 
@@ -321,7 +323,7 @@ The ring runs on ``clk_ring`` from ``ring_in`` through node 0 in the top, then n
 
 Word 1 is the write data of a write request, and the read data of a response (0 for a write or an error). The addressed node takes its request off the ring and later sends its response, with the same node and address, in its place. A request for a node that does not exist comes back to ``ring_out`` unchanged. The ring master keeps one request outstanding at a time and sends the next only after the response. A response has its error bit set for an undefined address, for a push to a full queue, and for an access that meets a core reset.
 
-Registers are 32 bits. Counters wrap, and a core reset clears them. Writes to read-only registers are ignored.
+Registers are 32 bits and live in the core domain, so a ring reset alone keeps them. Counters wrap, and a core reset clears them. Writes to read-only registers are ignored without an error. Reads of write-only registers return 0. After a core reset the queue indices restart at 0.
 
 .. list-table:: Node 0 (top)
    :header-rows: 1
@@ -395,7 +397,7 @@ Registers are 32 bits. Counters wrap, and a core reset clears them. Writes to re
      - ``POISON_COUNT``
      - RO
      - 0
-     - write beats sent with EP
+     - write beats sent with EP, one per beat (not per port)
    * - 0x17
      - ``CPL_TIMEOUT``
      - RW
@@ -405,7 +407,7 @@ Registers are 32 bits. Counters wrap, and a core reset clears them. Writes to re
      - ``UNSUCCESS_COUNT``
      - RO
      - 0
-     - unsuccessful completions taken
+     - unsuccessful completions taken, one per completion
 
 .. list-table:: Nodes 1 to 4 (channel ``node - 1``)
    :header-rows: 1
@@ -476,7 +478,7 @@ Each reset is synchronized once in the top and reaches the channels through equa
      - both lengths, overlapping
      - As a core reset, except that the epoch returns to 0.
 
-After every core reset the request generator issues no read until ``CPL_TIMEOUT`` has passed (``STATUS`` bit 16), so that no completion from before the reset can match a new tag, even after a joint reset or four resets in quick succession. Completions that arrive meanwhile are dropped and counted.
+After every core reset, power-up included, the request generator issues no read until ``CPL_TIMEOUT`` has passed (``STATUS`` bit 16), so that no completion from before the reset can match a new tag, even after a joint reset or four resets in quick succession. The quarantine is compared against the live register, so writing a smaller ``CPL_TIMEOUT`` ends a running quarantine sooner, and 0 ends it at once. Completions that arrive meanwhile are dropped and counted. Software that needs traffic soon after a reset writes a small ``CPL_TIMEOUT`` only when it knows that no read from before the reset is still outstanding.
 
 No port accepts a transfer while the logic behind it is in reset. The ready outputs are low while a reset is asserted, and rise at most 6 ``clk_core`` cycles after ``core_rst_n`` rises. Words on ``ring_in`` are taken from 4 ``clk_ring`` cycles after ``ring_rst_n`` rises.
 

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked only from the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second pass over the plan added five more cases. Every finding below changed the plan or the specification, except where the fix column says why not. No requirement was eased.
+
+The last column names the test, proof or flow run that covers the finding. Testbench runs are named by their ``+test=`` plusarg. An entry marked "open" has no covering run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An update issued four cycles after another update of the same entry samples the SRAM on the edge that writes the earlier sum, so it reads the old word and one host's value is lost while the chunk still closes.
+     - serious
+     - Stage H holds the written word one more cycle and forwards it at distance 4. The SRAM model returns the old word on a same-edge read and write of one address, so a missing forward fails in simulation.
+     - pipeline model (distances 1 to 5); testbench run ``test=distance``; SRAM model behaviour
+   * - 2
+     - With equal host latency every channel has its free read cycles in the same phase, so egress beats of all four channels meet the merge chain together and about one read per period must steal an update cycle (63 instead of 67 GB/s).
+     - serious
+     - Four-beat egress buffer per channel and a request order staggered by channel.
+     - testbench run ``test=workload`` (``FIGURE host_gbps``); run record of egress buffer occupancy and read-port use (open)
+   * - 3
+     - A popped descriptor's queue entry can be rewritten long before its chunks close, and translating again at the east ports needs a window read every cycle.
+     - serious
+     - In-flight descriptor table of 16 entries with the translated destination bases, freed when the descriptor's last beat has left.
+     - testbench run ``test=faults`` (one-chunk descriptors fill the table, queue entry rewritten after its pop)
+   * - 4
+     - A single register with a registered ready takes a beat only every other cycle, so a port runs at half rate.
+     - serious
+     - Every stage with a registered ready is a two-entry skid buffer.
+     - testbench run ``test=workload`` (every west port takes a beat in every cycle of the steady window); ``test=backpressure`` (one-cycle stalls)
+   * - 5
+     - A poisoned first 128 B completion with Byte Count 256 was to make error beats for the whole chunk, which closes it and frees the tag while the second completion is still on its way.
+     - serious
+     - A poisoned completion with data places only its own beats, as poisoned beats. Only an unsuccessful status covers the rest of the Byte Count.
+     - protocol model; testbench run ``test=errors``
+   * - 6
+     - After a core reset alone, a completion from before the reset can match the tag of a new read and land in the new chunk.
+     - serious
+     - Two-bit epoch in the tag, advanced by a core reset alone and cleared by a joint reset, plus the read quarantine after every core reset (second review, case 2).
+     - protocol model; testbench run ``test=resets``
+   * - 7
+     - The slot was released when the channel sent its beats, so a beat held by east back-pressure could leave with the header of the slot's next chunk.
+     - serious
+     - Allocation messages carry the descriptor entry and chunk index to the channel, every egress beat carries them, and the slot is released when its fourth beat has left the channel.
+     - testbench run ``test=backpressure`` (a stall of at least 40 cycles with slots reused; every header checked)
+   * - 8
+     - With one 256 B write per chunk, a double ECC error on beat 3 is found after beat 0 and the header have left, so bad data leaves unmarked.
+     - serious
+     - Every beat leaves as its own 64 B posted write with EP set when that beat is poisoned.
+     - testbench run ``test=errors`` (double error injected on beat 3)
+   * - 9
+     - The channel's content does not fit its footprint at the planned density.
+     - serious
+     - Per-host queues dropped in favour of the lane skid buffers. The channels run at about 70% and the top's strips at about 40%, for 63% flat. The outline follows the synthesized areas at RTL freeze.
+     - placed channel run record (open)
+   * - 10
+     - With the east stations at mid-height, one cut of the east strip carries four buses and runs out of tracks.
+     - serious
+     - The merge chain runs south through the east strip, one merge point beside each channel, with the east stations at its southern end.
+     - top global route record with the east strip's congestion map (open)
+   * - 11
+     - The SRAM power density alone uses most of the IR share over a channel.
+     - serious
+     - The bump pitch and strap widths are derived from a power estimate, the drop is split 0.5% in a channel and 1.5% at the top, and the top's IR is checked at the trial placement.
+     - top IR analysis at the trial placement (open)
+   * - 12
+     - Hold repair on the 720 SRAM inputs per channel and on the scan chains exceeds 6% of cell area with buffers alone.
+     - serious
+     - Hold repair may use the HB delay cells, the SRAM clock pins hang on the register tree, and no late ``wclk`` is used.
+     - hold-buffer tally by partition from the first layout with hold repair (open)
+   * - 13
+     - A first arrival added to +0.0 turns -0.0 into +0.0.
+     - minor
+     - The first arrival's other operand is -0.0.
+     - adder unit test (``x + -0 = x``); testbench run ``test=reorder_split``
+   * - 14
+     - Closing a chunk at the issue of its sixteenth update lets an egress read overtake an earlier update's write.
+     - minor
+     - The chunk closes after the write of its sixteenth landing.
+     - pipeline model
+   * - 15
+     - The Lower Address check fails on a 64 B aligned buffer answered at a 128 B boundary.
+     - minor
+     - Sources and destinations must be 256 B aligned; other descriptors are rejected.
+     - testbench run ``test=faults`` (reject code 1)
+   * - 16
+     - A 32-bit ring write into a 64-bit SRAM word without write masks destroys the rest of the word.
+     - minor
+     - Ring node 0 stages a full 128-bit entry and writes both macros of the pair in one cycle.
+     - testbench runs ``test=faults`` and ``test=ring`` (window read back)
+   * - 17
+     - An update that takes a forward still read the never-written SRAM word, and its random check bits poisoned the chunk.
+     - minor
+     - An update that takes a forward does no SRAM read, and ECC errors count only when SRAM data is selected.
+     - testbench run ``test=distance`` (ECC counters stay 0)
+   * - 18
+     - A core reset cleared a ring response's data while the ring side still saw the acknowledge.
+     - minor
+     - Only the request and acknowledge are reset. Data registers load when a handshake starts, and a ring access that meets a core reset answers with an error.
+     - testbench run ``test=resets`` (reset swept over a ring access)
+   * - 19
+     - The height stack left no room south of channel 3 for the ring's return.
+     - minor
+     - A south band of about 6 um.
+     - floorplan check
+   * - 20
+     - Lane loads and strip track counts were misstated.
+     - minor
+     - Figures corrected. The conclusion stands.
+     - none needed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The west port has no first-beat marker, so a core reset in the middle of a completion shifts the beat count and every later four-beat completion lands rotated, giving a wrong sum without an error.
+     - serious
+     - The switch repeats the header on every beat. A beat starts a new completion after reset, when the header differs from the previous beat's, or when the previous completion's beats are all taken.
+     - protocol model; testbench run ``test=resets`` (core reset after two beats of a completion)
+   * - 22
+     - A joint reset clears the epoch, and four resets alone wrap it, so a completion from before the reset can match a new read's tag.
+     - serious
+     - After every core reset no read is issued until ``CPL_TIMEOUT`` has passed.
+     - protocol model; testbench run ``test=resets`` (joint reset, then an old completion)
+   * - 23
+     - A bare count of finished descriptors reports a younger descriptor's finish as the older one's.
+     - serious
+     - ``DONE_COUNT`` advances in queue order.
+     - testbench run ``test=faults`` (descriptors finishing out of order)
+   * - 24
+     - Nothing says whether a descriptor sees an earlier descriptor's writes.
+     - minor
+     - Queued descriptors are unordered in memory. Software waits for ``DONE_COUNT`` before queueing a dependent descriptor. The model and testbench follow the same rule.
+     - specification; reference model
+   * - 25
+     - One generation bit protects only the next use of a slot, so after an unsuccessful completion a late real completion can land two uses later.
+     - serious
+     - A slot that took an unsuccessful completion cools for ``CPL_TIMEOUT`` after its release before reuse.
+     - protocol model; testbench run ``test=resets`` (slot reuse with a late completion in flight)
