@@ -480,7 +480,13 @@ Each reset is synchronized once in the top and reaches the channels through equa
 
 After every core reset, power-up included, the request generator issues no read until ``CPL_TIMEOUT`` has passed (``STATUS`` bit 16), so that no completion from before the reset can match a new tag, even after a joint reset or four resets in quick succession. The quarantine is compared against the live register, so writing a smaller ``CPL_TIMEOUT`` ends a running quarantine sooner, and 0 ends it at once. Completions that arrive meanwhile are dropped and counted. Software that needs traffic soon after a reset writes a small ``CPL_TIMEOUT`` only when it knows that no read from before the reset is still outstanding.
 
-No port accepts a transfer while the logic behind it is in reset. The ready outputs are low while a reset is asserted, and rise at most 6 ``clk_core`` cycles after ``core_rst_n`` rises. Words on ``ring_in`` are taken from 4 ``clk_ring`` cycles after ``ring_rst_n`` rises.
+No port accepts a transfer while the logic behind it is in reset. Because the reset is synchronized, the ready outputs fall at most 5 ``clk_core`` cycles after ``core_rst_n`` falls, and a beat taken in those cycles is lost with the rest of the core state. They stay low while the reset is asserted and rise at most 6 ``clk_core`` cycles after ``core_rst_n`` rises. Words on ``ring_in`` are taken from 4 ``clk_ring`` cycles after ``ring_rst_n`` rises.
+
+A joint reset is seen as one only when ``ring_rst_n`` has been low for at least 4 ``clk_ring`` cycles before ``core_rst_n`` rises. Otherwise the pair acts as a core reset alone and advances the epoch.
+
+The quarantine ends for good once it has passed. Raising ``CPL_TIMEOUT`` afterwards does not start it again.
+
+The window table's contents, valid bits included, are undefined after power-up. Software must write all 128 windows before it sets ``CTRL`` bit 0.
 
 Performance
 -----------

@@ -1,0 +1,108 @@
+Jamun-CRD integration notes
+===========================
+
+Jamun-CRD is delivered as one hard block, ``jamun_crd``, with its four channel partitions inside. Its ports, registers and behaviour are given in the Jamun-CRD interface, and its design, floorplan and clocking in the Jamun-CRD plan.
+
+Views
+-----
+
+The Makefile builds every view from a clean checkout.
+
+=========  ==============================================================================
+View       Contents
+=========  ==============================================================================
+GDS        the top merged with the four channels
+LEF        outline, pins and obstructions of the whole block
+Liberty    slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V, 0 C) and typical (TT, 0.7 V, 25 C)
+netlist    Verilog of the top and of ``crd_channel``, scan chains stitched
+SPEF       the top and the channel, from the kit's one set of extraction rules
+SDC        ``func`` and ``shift``, one file per mode
+=========  ==============================================================================
+
+The kit's SRAM views are typical only. Our constraints derate their delays by 10% either way at every corner, but every path through an SRAM remains an estimate. The README states whether the block has signed off.
+
+Outline and pins
+----------------
+
+The outline is a rectangle 1.5 times as tall as it is wide. Our first estimate is 222 x 333 um, and it is fixed at RTL freeze from the synthesized areas, so the LEF is the reference. The block routes M1 to M7 and carries its supply on M8 and M9, so no chip wire can cross it.
+
+=======  ===================================================================  ==========
+Edge     Pins, north to south or west to east                                 Layers
+=======  ===================================================================  ==========
+west     ``cpl0`` to ``cpl3``, each beside its own channel                      M4, M6
+east     ``rq0`` to ``rq3``, then ``wr0`` to ``wr3`` on the southern part     M4, M6
+north    ring, clocks, resets and scan, ``clk_core`` at the centre              M5, M7
+south    none
+=======  ===================================================================  ==========
+
+The ingress pipelines of the switch belong beside the west edge, and the egress queues may sit across the die, which is what the port budgets below assume.
+
+Supply
+------
+
+VDD and VSS come in on M8 (horizontal) and M9 (vertical) straps, 1.6 um wide, one of each rail every 30 um. The block expects a feed point on each rail's M9 straps every 30 um in both directions, about 77 per rail over the first-estimate outline. The whole static drop limit of 2% per rail (0.5% in a channel and 1.5% at the top) is taken from those feed points down, so the chip's drop above them needs its own budget.
+
+Our power estimate is about 220 mW, 0.35 A per rail, of which 114 mW is SRAM power. The sign-off power figure from the sustained workload replaces it.
+
+Clocks and port budgets
+-----------------------
+
+=========  ==================================  ========  ===============
+Clock      Pins                                Period    Setup / hold
+=========  ==================================  ========  ===============
+clk_core   ``clk_core``                        0.952 ns  30 / 8 ps
+clk_ring   ``clk_ring``, asynchronous          4.0 ns    120 / 8 ps
+clk_scan   ``clk_core`` and ``clk_ring``       10 ns     120 / 8 ps
+=========  ==================================  ========  ===============
+
+The block's insertion delay is at most 650 ps, so that its port registers are clocked together with the stations outside. Port delays are taken from the clock's mean arrival at the port registers.
+
+==========================================  =============  ============
+Ports                                       Inside block   Left outside
+==========================================  =============  ============
+``cpl*`` inputs, ``cpl*_ready`` output      522 ps         430 ps
+``rq*``, ``wr*`` outputs, their ready       472 ps         480 ps
+``ring_in*``, ``ring_out*`` on clk_ring     2.4 ns         1.6 ns
+every data and scan port in ``shift``       6 ns           4 ns
+==========================================  =============  ============
+
+The two clocks have no phase relation. Every crossing between them is inside the block, in the ring nodes.
+
+Resets
+------
+
+Both resets are active low and may be asserted and released at any time, asynchronously to both clocks. Every register resets synchronously, so both clocks must run while either reset is asserted.
+
+- ``core_rst_n`` lasts at least 32 ``clk_core`` cycles and ``ring_rst_n`` at least 8 ``clk_ring`` cycles.
+- For a joint reset, which also returns the tag epoch to 0, ``ring_rst_n`` must fall at least 4 ``clk_ring`` cycles before ``core_rst_n`` rises.
+- Each reset acts through a synchronizer, so the ready outputs fall within 5 ``clk_core`` cycles after ``core_rst_n`` falls and rise 5 cycles after it rises. A beat taken between the fall of ``core_rst_n`` and the fall of its ready is lost with the rest of the core state.
+- Words on ``ring_in`` are taken from 4 ``clk_ring`` cycles after ``ring_rst_n`` rises.
+
+Scan
+----
+
+There are 20 chains. ``scan_in[3:0]`` to ``scan_in[15:12]`` run through channels 0 to 3, four chains each, and ``scan_in[19:16]`` through the top, with ``scan_out`` on the same bits. In shift the chip's clock controller drives a 10 ns scan clock on both clock pins, ``scan_en`` is high and both resets are held high. A chain that passes from the ``clk_core`` tree to the ``clk_ring`` tree has a lockup latch there. SRAM enables are forced off while ``scan_en`` is high, so shifting leaves the memories as they were. Capture is not timed by the block's constraints.
+
+Software bring-up
+-----------------
+
+All programming goes over the register ring.
+
+#. Read ``ID`` of nodes 0 to 4.
+#. Write every window of every host through ``WIN_STAGE0`` to ``WIN_STAGE3`` and ``WIN_WRITE``, with the valid bit clear on the unused ones. The window table is a memory, so after power-up its contents, valid bits included, are undefined.
+#. Write ``CPL_TIMEOUT`` to cover the switch's completion timeout, in units of 256 ``clk_core`` cycles (243.8 ns).
+#. Set ``CTRL`` bit 0 (run).
+#. Push each descriptor through ``DESC_STAGE0`` to ``DESC_STAGE3`` and ``DESC_PUSH``. A response with its error bit set means the queue was full, and the push must be repeated later.
+#. Poll ``DONE_COUNT``, and read ``REJECT_COUNT``, ``LAST_REJECT``, ``UNSUCCESS_COUNT`` and ``POISON_COUNT`` to see how each descriptor ended.
+
+After every core reset, power-up included, no read leaves until ``CPL_TIMEOUT`` has passed (``STATUS`` bit 16). Descriptors can be pushed meanwhile.
+
+Rules for software
+------------------
+
+- The ring master keeps one request outstanding and sends the next only after the response.
+- Queued descriptors are unordered in memory. A descriptor that reads another's destination or writes its source is queued only after ``DONE_COUNT`` has counted the first.
+- ``CPL_TIMEOUT`` sets both the read quarantine after a core reset and the time that a slot cools after an unsuccessful completion. It must not be set below the switch's completion timeout while a read may still be outstanding. Writing 0 ends a running quarantine at once, and is safe only when no read from before the reset can still be answered.
+- A core reset empties the queue and returns ``CTRL``, ``CPL_TIMEOUT``, ``EGRESS_WAIT`` and the counters to their reset values. The windows stay. Software writes ``CPL_TIMEOUT`` and ``CTRL`` again and queues its descriptors anew.
+- A window written while descriptors are queued affects only descriptors translated after the write.
+- The switch must answer every read, with an unsuccessful completion within ``CPL_TIMEOUT`` if the read times out.

@@ -1,0 +1,315 @@
+Jamun-CRD plan
+==============
+
+Jamun-CRD is the collective reduction DMA of a multi-host PCIe Gen5 switch. It reads one buffer from four hosts, adds the four copies in FP32 and writes the sum back to all four. The block is built in ASAP7 at 1.05 GHz as a top (``jamun_crd``) and four copies of one hardened channel partition (``crd_channel``, instances ``u_channel0`` to ``u_channel3``). Ports, registers, formats and the outcome wherever requests meet are given in the Jamun-CRD interface and are not repeated here.
+
+Data flow
+---------
+
+A chunk is 256 B of the buffer, sent as four 64 B beats. We follow one chunk through the block.
+
+#. The request generator pops a descriptor and translates it once for each host through the window table. The four translated destination bases wait in a 16-entry in-flight descriptor table until the descriptor's last write has left. For chunk ``n`` it picks channel ``n mod 4`` and a free slot there, sends the channel an allocation (slot, descriptor entry, chunk index) and queues one 256 B read for every host. Host ``h`` has its reads held back by ``4h`` cycles, so hosts of equal latency answer for four consecutive chunks, which sit in four different channels.
+#. Each west station takes completion beats into a two-entry skid buffer with a registered ready, so it takes one beat in every cycle. It checks the header and the epoch and places each beat by its own completion alone.
+#. The station hands its beats to the crossbar slice of its own channel. The slice keeps beats for that channel and passes the rest north or south on two lanes in each direction, on lane ``host[0]``. Every lane input is a two-entry skid buffer, so a hop costs one cycle and never halves the rate.
+#. The accumulator adds the beat into entry ``{slot, beat}``. Its 128 entries of 576 bits sit in nine 1R1W 128x64 SRAMs, eight for the data words and one for their eight check bytes. The first arrival at an entry is written without a read.
+#. The chunk table holds a landing bit for every host and beat, and for every slot the landing count, generation, closed and poison flags, descriptor entry and chunk index. A chunk is closed after the W stage of its sixteenth landing.
+#. The egress read takes a closed chunk's four beats into a four-beat egress buffer, in cycles without an accumulator read, corrects them and sends them east with their descriptor entry, chunk index and poison flag. A closed chunk that has waited ``EGRESS_WAIT`` cycles takes the read port ahead of updates. The slot is released when its fourth beat has left the channel.
+#. The merge chain runs south through the east strip, one merge point beside each channel, each taking the stream from the north and its own channel in turn.
+#. The east stations at the south end of the chain present every beat as one posted write on all four east ports, each with its host's address from the in-flight table. When a descriptor's last beat has been taken, its table entry is freed and ``DONE_COUNT`` follows in queue order.
+
+The register ring runs on ``clk_ring`` from the north pins through node 0 in the top and nodes 1 to 4 in the channels. Node 0 assembles 128-bit descriptor and window entries in stage registers and writes both macros of a pair in one cycle, between request generator reads, because the macros have no write mask.
+
+=======  ==============================  ====================================================
+Level    Unit                            RTL
+=======  ==============================  ====================================================
+top      request generator               ``crd_request_gen``, ``crd_rg_*``
+top      west station (four)             ``crd_west_station``
+top      merge chain, east stations      ``crd_merge_point``, ``crd_east_stations``
+top      resets, ring node 0, registers  ``crd_reset_ctrl``, ``crd_ring_node``, ``crd_top_regs``
+channel  crossbar slice                  ``crd_xbar_slice``
+channel  accumulator, FP32 lanes         ``crd_accumulator``, ``crd_fp32_add``
+channel  chunk table, egress read        ``crd_chunk_table``, ``crd_egress``
+channel  ring node, registers            ``crd_ring_node``, ``crd_channel_regs``
+=======  ==============================  ====================================================
+
+Accumulator pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+=====  =====================================================================================
+Stage  Work
+=====  =====================================================================================
+I      pick one of five inputs (station and four lanes) in turn, skipping one whose entry was picked in the previous cycle, and decide first arrival, forward or SRAM read
+R      SRAM read data (218 ps clock to output, plus 10% for the typical-only view), correct eight words, select the forwarded sum, register
+A1     FP32 align and add in 16 lanes
+A2     normalize and round
+W      encode eight words and write the SRAMs
+H      hold the written word and its entry for one more cycle
+=====  =====================================================================================
+
+Two updates of one entry can never be picked in adjacent cycles. At distance 2 the later one takes the sum from the end of A2, at 3 from W and at 4 from H. From distance 5 on it reads the SRAM. H exists because a read at distance 4 is sampled on the same edge that writes the earlier sum, and the register file defines no result for that. Our SRAM model returns the old word there, so a missing forward shows up in simulation. An update that takes a forward does no SRAM read and counts no ECC error.
+
+The lane count L is 16, one beat per cycle. Fewer lanes (one beat every 16/L cycles) are allowed if a channel does not fit, but only L = 16 is built, because a beat would then take several adder passes, which the forwarding distances do not cover.
+
+Arithmetic
+----------
+
+- Every add is IEEE 754 binary32 with round to nearest even. Subnormal inputs and results are kept, and a NaN result is written as ``0x7FC00000``.
+- A first arrival passes the adder with ``-0.0`` as its other operand, so every update has the same latency. ``x + -0.0 = x`` for every ``x``, while ``+0.0`` would turn four copies of ``-0.0`` into ``+0.0``.
+- The order of the three adds is the order in which stage I picks the four hosts' updates, and it is free. All sixteen lanes of a beat share it, because they move as one update. The reference model and the testbench accept exactly the results of one of the 24 orders per beat.
+
+SEC-DED code
+------------
+
+Every 64-bit word carries the extended Hamming (72,64) code. Seven checks sit at positions 2^k of the 72-bit word, the data bits fill the other positions from 3 to 71, and an eighth bit gives the parity of the whole word.
+
+The Hamming part alone has distance 3, which corrects one error or detects two, but not both. "Symbolic Simulation Formally Verifies ECC" (S. C. Krishnan, H. Jariwala and G. Hasteer, Integrated System Design, 2002) calls its Hamming code distance-3 and both single-correcting and double-detecting in its introduction. We need distance 4 to correct one error and detect two at once, and the overall parity bit gives it. The decoder reads a zero syndrome with good parity as clean, bad parity as a single error (corrected and counted) and a nonzero syndrome with good parity as a double error (the beat is poisoned).
+
+The proof follows the input classes of that article's section on the Reed-Solomon codec: code words, code words with exactly one error and code words with exactly two errors, for every data word and every error position. The fourth class (three or more errors) is left unconstrained, as there.
+
+Clocks
+------
+
+=========  ==================================  ==========  ===============  =====
+Clock      Pins                                Period      Setup / hold     Mode
+=========  ==================================  ==========  ===============  =====
+clk_core   ``clk_core``                        0.952 ns    30 / 8 ps        func
+clk_ring   ``clk_ring``, asynchronous          4.0 ns      120 / 8 ps       func
+clk_scan   ``clk_core`` and ``clk_ring``       10 ns       120 / 8 ps       shift
+=========  ==================================  ==========  ===============  =====
+
+- Clock gates (an ICG with its test enable on ``scan_en``, behind ``crd_clock_gate``) sit on every FP32 lane's stage registers and on the accumulator's select, R-stage register and SRAM read and write clocks.
+- The two clocks meet only in the ring nodes, through a four-phase request and acknowledge, each synchronized by two flops, with the data held by the sender. Paths between the clocks are bounded to one ``clk_core`` period and have no hold check.
+- Each reset enters one synchronizer in the top and reaches every destination through the same number of registers, so every partition leaves reset in the same cycle.
+- The accumulator SRAM clock pins hang on the register tree. The skew schedule may move ``rclk`` early to give the R stage time. The write path (about 525 ps) needs no late ``wclk``.
+
+Errors
+------
+
+The outcome of every host error is given in the Jamun-CRD interface, sections Completions and Errors from the hosts. The units that find them are these:
+
+- West station. Malformed completions and beats of another epoch are dropped and counted. An unsuccessful completion makes one poisoned beat for every position that its Byte Count still covers, so the chunk still reaches sixteen landings.
+- Channel. A beat for a slot that is not open, of another generation, or for a position that its host has already landed is dropped by the chunk table and counted in the channel's ``DROP_COUNT``.
+- Request generator. A descriptor that breaks a rule is rejected before any read. A slot that took an unsuccessful completion cools for ``CPL_TIMEOUT`` after its release before reuse, because one generation bit protects only the next use.
+- Accumulator. A double ECC error poisons the beat. Because every beat leaves as its own posted write with EP, a late error never follows a clean header.
+
+Resets
+------
+
+The effect of each reset, alone and together, is given in the Jamun-CRD interface, section Resets. Every register has a synchronous reset or none, so that every register can be a scan flop (ASAP7's scan flops have no asynchronous reset). A core reset alone advances the two-bit epoch in the tag, and after every core reset no read is sent until ``CPL_TIMEOUT`` has passed. A ring reset alone clears the ring nodes and leaves the core registers and the DMA running.
+
+The minimum lengths come from the longest chain that each reset must clear. The core reset must last until the ring side of every node has seen it and dropped its request, or a ring access that it met would run again after the reset.
+
+=======================================================================  ===============
+Core reset                                                               clk_core cycles
+=======================================================================  ===============
+two-flop synchronizer at the pin                                         2
+distribution registers to the partitions                                 2
+ring side: one ``clk_ring`` cycle to sample, two synchronizer flops,     17
+one to drop its request (4 x 4 ns)
+dropped request back through the core side's two flops                   2
+total, against the minimum of 32                                         23
+=======================================================================  ===============
+
+=======================================================================  ===============
+Ring reset                                                               clk_ring cycles
+=======================================================================  ===============
+two-flop synchronizer at the pin                                         2
+distribution registers to node 0 and the channels                        2
+node registers cleared                                                   1
+seen by the core side's synchronizer, for the joint reset                1
+total, against the minimum of 8                                          6
+=======================================================================  ===============
+
+Each term is counted in full, which is conservative, since the synchronizer and the distribution delay the end of a reset as much as its start. The ready outputs rise 5 ``clk_core`` cycles after ``core_rst_n`` rises (synchronizer, distribution and the skid buffer's ready register), within the 6 that the interface allows.
+
+A joint reset clears the epoch only if the core side sees the ring reset before its own reset ends. The ring reset reaches the core side at most 3 ``clk_ring`` cycles and 3 ``clk_core`` cycles after its pin falls (15 ns), while the core reset can end as soon as 3 ``clk_core`` cycles after its pin rises (2.9 ns). So ``ring_rst_n`` must fall at least 12 ns before ``core_rst_n`` rises, which we round up to 4 ``clk_ring`` cycles, or the pair acts as a core reset alone and advances the epoch.
+
+Modes
+-----
+
+- ``func`` holds ``scan_en`` low by case analysis.
+- ``shift`` holds ``scan_en`` high and both resets inactive, and the chip's clock controller drives the scan clock on both clock pins. SRAM read and write enables are forced off while ``scan_en`` is high, and every clock gate is open.
+- There are 20 chains, four in each channel and four in the top. Where a chain passes from one clock tree to the other it has a lockup latch. Capture is not a timed mode.
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+Our first estimate is about 12,000 flops and 10,000 um2 of cells and SRAMs per channel and 6,500 um2 at the top. At 63% flat utilization the core needs (4 x 10,000 + 6,500) / 0.63 = 73,800 um2. With a height of 1.5 W this gives W = sqrt(73,800 / 1.5) = 222 um, so the outline is about 222 x 333 um. It is fixed at RTL freeze from the synthesized areas, and every figure below follows W.
+
+The four channels stand in one column, channel 0 to the north, all in the same orientation. The column sits between a 10 um west strip and a 24 um east strip, with 6 um bands to the north and south and 6 um gaps between channels.
+
+=========================  ==============================================  =============
+Figure                     Derivation                                      Value
+=========================  ==============================================  =============
+channel width              222 - 10 - 24                                   188 um
+channel height             (333 - 2 x 6 - 3 x 6) / 4                       75.75 um
+channel area               188 x 75.75                                     14,240 um2
+accumulator SRAMs          9 x 8.36 x 33.6 um                              2,530 um2
+channel utilization        10,000 / 14,240                                 70%
+cells outside the SRAMs    7,470 / (14,240 - 2,530)                        64%
+top area                   222 x 333 - 4 x 14,240                          16,960 um2
+top utilization            6,500 / 16,960                                  38%
+=========================  ==============================================  =============
+
+The channel column is the densest region, and its first placement must show that it legalizes without losing timing. The nine accumulator SRAMs form one row across the middle of a channel (9 x 8.36 um plus eight 4 um gaps, 107 um of the 188), with the check-byte bank in the middle of the row. The east strip holds the merge chain, the request generator, its four SRAMs stacked in the northern part with their pins facing west, and the east stations at the chain's south end. The west strip holds the four west stations, each beside its own channel. The north band holds ring node 0, the reset synchronizers and the north pins, and the south band the ring's return from channel 3. SRAMs stay in orientation N or FN, so that their pins stay on M4 at a vertical edge.
+
+Pins
+~~~~
+
+Pins alternate between the two layers of their edge. Tracks are counted at 36 nm on M3, 48 nm on M4 and M5, and 64 nm on M6 and M7.
+
+=====================  =====================================  ======  =======  ========  ======
+Edge                   Pins                                   Count   Length   Tracks    Use
+=====================  =====================================  ======  =======  ========  ======
+channel north          4 lanes x 527, ring in 33, control 15  2,156   188 um   9,139     24%
+channel south          4 lanes x 527, ring out 33             2,141   188 um   9,139     23%
+channel west           station beat 527                       527     76 um    2,761     19%
+channel east           egress 537, allocation 26, free 6      569     76 um    2,761     21%
+top west, per station  ``cpl{h}``, 610                        610     76 um    2,761     22%
+top east               4 x 130 read request, 4 x 642 write    3,088   180 um   6,562     47%
+top north              clocks, resets, ring, scan             111     222 um   8,094     1%
+=====================  =====================================  ======  =======  ========  ======
+
+Channel north and south edges use M3 and M5, their west and east edges M4 and M6. The top uses M4 and M6 on the west and east and M5 and M7 on the north. The top's east pins sit in the 180 um below the SRAM stack, read requests first, so the 2,568 write pins take the southern 150 um. Half of the east pins land on M6, 1,544 on 2,812 tracks (55%), which makes this the tightest edge.
+
+Routing cut
+~~~~~~~~~~~
+
+The crossbar lives in the channels because of the cut across the die's width. A top crossbar fed by stations spread along the west edge must carry four 525-bit buses across the middle (two each way) for non-blocking operation, about 2,100 wires, plus the egress.
+
+- Over a channel the top has only M7, 222 / 0.064 = 3,470 tracks, and a wire there can turn into the strips only through a gap. A 6 um gap gives 167 tracks on M2, 125 on M4 and 94 on M6, about 390 in all.
+- The strips' own vertical tracks are 944 on M3, 708 on M5 and 531 on M7 across their 34 um, about 2,180 at 100%, before their own cells and the SRAM stack take their part.
+- Inside the channels the four lanes run on the partition's M3 and M5, whose 9,139 tracks across 188 um leave them at 23%. The top's part is a straight hop across each gap.
+- The egress chain carries one bus of about 560 wires at every cut of the east strip. Beside and over the SRAMs only M5 and M7 are free, 500 + 375 = 875 tracks, so the chain uses 64% there.
+
+At full rate every station sends a quarter of its beats to each channel, so the beats per cycle that cross gap k southbound are (k + 1)(3 - k) / 4, and as many cross northbound.
+
+=========================  ======  ======  ======
+Gap                        0-1     1-2     2-3
+=========================  ======  ======  ======
+beats per cycle each way   0.75    1.00    0.75
+load on two lanes          37.5%   50%     37.5%
+busiest single lane        75%     50%     75%
+=========================  ======  ======  ======
+
+The single-lane figure follows from lane ``host[0]``. All beats of station 0 going south across gap 0-1 are host 0's and take lane 0, and the same holds for station 3 going north across gap 2-3 on lane 1.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static drop limit is 2% of 0.63 V per rail, 12.6 mV. It is split 0.5% (3.2 mV) inside a channel and 1.5% (9.5 mV) at the top, because the two add. The SRAM power is 36 x 3 mW for the accumulators, 2 x 2 mW for the descriptor queue and 2 x 1 mW for the window table, 114 mW in all. A channel's 27 mW of SRAM power over its 0.0142 mm2 alone is 1.9 W/mm2.
+
+The rest of the power is an estimate for sizing the grid. It is replaced by the sign-off power figure from the sustained workload.
+
+=============  =====================================================  =====
+Part           Basis                                                  mW
+=============  =====================================================  =====
+channel SRAMs  9 x 3 mW                                               27
+channel clock  12,000 flops x 1.1 fJ a cycle x 1.05 GHz               14
+channel logic  62,000 cells x 15% toggling x 0.9 fJ x 1.05 GHz        9
+channel        sum of the three above                                 50
+top            6 mW of SRAMs, 4,370 um2 of cells at 3.1 mW/1,000 um2  19
+block          4 x 50 + 19, about 0.35 A per rail                     220
+=============  =====================================================  =====
+
+The 1.1 fJ is the flop's own clock energy in the kit's tables (about 0.5 fJ a cycle) plus 1.5 fF of clock pin, wire and tree buffer per flop at 0.63 V (0.6 fJ). The 0.9 fJ is about 1 fF of pin and wire per output (0.4 fJ) plus 0.5 fJ of internal energy. Over a channel this gives 50 mW / 0.0142 mm2 = 3.5 W/mm2, or 5.6 uA/um2, and we size the whole grid for it.
+
+Each rail gets a feed point every 30 um in both directions on its M9 straps, and M8 and M9 straps of 1.6 um at the same pitch. M7 straps (0.544 um, one per rail every 10 um) land on the channels' M6 straps. A strap segment of length p fed at both ends and loaded evenly drops I R / 8.
+
+===================  ==========================================  =======  ======  =====
+Segment              Current                                     R        Drop    Share
+===================  ==========================================  =======  ======  =====
+top M8, 30 um        5.6 uA/um2 x 30 x 30 um = 5.0 mA            7.5 ohm  4.7 mV  0.74%
+top M7, 30 um        5.6 uA/um2 x 10 x 30 um = 1.7 mA            22 ohm   4.6 mV  0.73%
+channel M6, 10 um    5.6 uA/um2 x 4.32 x 10 um = 0.24 mA         13 ohm   0.4 mV  0.06%
+channel M5, 4.32 um  5.6 uA/um2 x 2.16 x 4.32 um = 0.05 mA       17 ohm   0.1 mV  0.02%
+===================  ==========================================  =======  ======  =====
+
+Resistances are 0.4 ohm a square on M7 to M9 (the kit's value for M7 and the sign-off command's for M9, which we take for M8 too) and the kit's per-micron values on M5 and M6. With point feeds the top comes to 9.3 mV, 1.48% against 1.5%. That is the pessimistic case, since a bump pad on the strap shortens the span that it feeds. A bump pitch of 35 um would give 2.2% and fail. If the top's IR check at the trial placement comes out over, the first step is 2.0 um M8 and M9 straps (M8's widest), which gives 1.33%. The channel's own drop is about 0.1%, which leaves its 0.5% share for the local current of the SRAM row.
+
+Hold buffers and threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers may take 6% of cell area, about 0.06 x 7,470 = 450 um2 in a channel and 0.06 x 4,370 = 260 um2 at the top.
+
+===========================================  =================================  ========
+Channel hold repair                          Basis                              um2
+===========================================  =================================  ========
+720 SRAM inputs with BUFx2 only              720 x 5 x 0.0729 um2               262
+720 SRAM inputs with HB4xp67                 720 x 0.102 um2                    73
+room left for scan shift and other paths     450 - 73                           377
+===========================================  =================================  ========
+
+The 720 driven inputs are 9 x (64 data, 7 + 7 address, 2 enables), and each needs 50 ps of hold at every corner, about five BUFx2 at the fast corner. The write masks are tied. The top's four SRAMs have 294 inputs, 30 um2 with HB4xp67. The tally runs from the first placement.
+
+SLVT cells may make up 32% of the cells at most. The R stage (SRAM output, correction, forward select) needs LVT or faster cells, and SLVT is kept for the paths that still fail after LVT.
+
+Clock tree
+~~~~~~~~~~
+
+- Insertion delay is at most 650 ps, to balance with the stations outside. The channel's own tree takes about 300 ps for its 62,000 cells (the sign-off command's notes give that for 52,000 ASAP7 cells in LVT with a BUFx12 tree on M5), which leaves about 350 ps for the top's path from the centre of the north edge to the four channel clock pins.
+- Skew is at most 60 ps inside a partition and 120 ps across the block. The four channels are one hardened block, so the top must bring their clock pins within 120 - 60 = 60 ps of each other.
+- Scheduled offsets are outside these limits. Each one stands in the skew schedule with its reason and its measured arrival, and must land within 20 ps of plan after routing.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+The bound is 20 ``clk_core`` cycles without contention. The worst case is station 3 to channel 0, whose egress passes the whole chain. These are planned figures until the latency run measures them.
+
+==========================================  ======
+Step                                        Cycles
+==========================================  ======
+west station skid buffer                    1
+crossbar hops into channel 0                4
+stage I                                     1
+R, A1, A2, W                                4
+close, egress read and correct              2
+channel egress buffer                       1
+merge chain to the east stations            3
+east station register with header           1
+total                                       17
+==========================================  ======
+
+Read and write ports
+~~~~~~~~~~~~~~~~~~~~
+
+A chunk has 16 landings in 16 cycles at full rate. Four are first arrivals and need no read, so the accumulator reads 12 times and the egress reads 4 times, 16 reads in 16 cycles (100%). Every landing writes once, 16 writes in 16 cycles (100%). Egress reads take the cycles of first arrivals, forwards and idle cycles, which is why the four channels' free read cycles must fall at different phases.
+
+Slots and host latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is held from its allocation to the release of its fourth beat. At one chunk every 16 cycles per channel, 32 slots cover 32 x 16 = 512 cycles.
+
+=====================================================  ======
+Slot time outside the host's read latency              Cycles
+=====================================================  ======
+reads of one chunk held back at hosts 1 to 3           12
+spread of the chunk's 16 landings                      16
+west port to the channel's egress port                 13
+longest wait for the read port (``EGRESS_WAIT``)       16
+four egress beats                                      4
+total                                                  61
+=====================================================  ======
+
+That leaves 512 - 61 = 451 cycles, about 430 ns at 1.05 GHz, of read latency that the hosts may have at full rate. The sustained workload stays below it.
+
+Throughput
+~~~~~~~~~~
+
+A west or east port moves 64 B per cycle, 64 B x 1.05 GHz = 67.2 GB/s per host against a goal of 67 GB/s. The margin is 0.2 GB/s, one cycle in 336. The west ports, the channels' update rate, both SRAM ports and the east ports all run at 100%, with no spare cycle in steady state, so a cycle lost there is never made up.
+
+Verification
+------------
+
+- A transaction-level Python model (``model/crd_model.py``) gives the expected writes of every test case, accepting the free summation order.
+- Two Murphi models run by ``make model``. ``chunk_protocol.m`` covers tags, generation, epoch, split, reordered, poisoned and unsuccessful completions, close, release, cooling, quarantine and core reset with 2 hosts, 2 slots and 2 beats. ``accumulator_pipeline.m`` covers the pipeline cycle by cycle with 3 hosts, 2 slots and 2 beats and forwarding at distances 1 to 5, where host ``h`` adds 2^h modulo 16 instead of an FP32 value. Neither model has the crossbar, the merge chain, ECC, descriptors or the ring.
+- A formal proof of the SEC-DED encoder and decoder over the three input classes above (``formal/secded.sby``, on smtbmc with z3). Its fault task runs the same proof on a broken decoder and must fail.
+- The top-level testbench, written from the interface, checks every write against the model. Its runs, named by ``+test=``, are ``workload`` (``FIGURE host_gbps``), ``latency`` (``FIGURE latency_cycles``), ``reorder_split``, ``errors``, ``faults``, ``backpressure``, ``distance``, ``ring``, ``resets`` and ``reset_sweep``. The Design review names the run that covers each of its findings.
+- Sign-off runs the installed command on the channel and on the top. Our own scripts add flat timing across the hierarchy, a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.
+- Results stand in ``runs/``. This plan records none of them, and its figures are estimates until a run replaces them.
