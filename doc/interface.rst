@@ -150,7 +150,7 @@ A descriptor that breaks a rule is rejected. It issues no reads, counts in ``REJ
 Read requests
 -------------
 
-Every chunk is read from all four hosts with one 256 B read each. The chunk goes to channel ``n mod 4``, where ``n`` counts chunks since the core reset, and takes a free slot of the 32 in that channel. Reads of one chunk can leave at different times at different hosts. The request generator rotates the order in which it asks each host for the chunks of a group of four, so that hosts of equal latency answer to four different channels at once.
+Every chunk is read from all four hosts with one 256 B read each. The chunk goes to channel ``n mod 4``, where ``n`` counts chunks since the core reset, and takes a free slot of the 32 in that channel. Every host is asked for the chunks in chunk order, and the generation bit of a slot's first use after a core reset is 1. The request generator holds host ``h``'s reads back by ``4h`` cycles against host 0's, so that at full rate hosts 0 to 3 are on four consecutive chunks, which lie in four different channels. Each channel then sees its chunk's four hosts arrive at a different phase, and the channels' free read cycles fall at different times. Translation takes about 13 cycles a descriptor, so descriptors of fewer than four chunks cannot hold the full rate. Clearing ``CTRL`` bit 0 stops only the taking of new descriptors: a descriptor already taken is issued to the end.
 
 .. list-table:: Read request header (``rq{h}_header``)
    :header-rows: 1
