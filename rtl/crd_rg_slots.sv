@@ -1,0 +1,128 @@
+// Free slots, generation bits and cooling of the request generator.
+module crd_rg_slots (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] cpl_timeout,
+  input  logic [1:0]  query_channel,
+  output logic        slot_ready,
+  output logic [4:0]  slot_choice,
+  output logic        slot_generation,
+  input  logic        alloc_fire,
+  input  logic [3:0]  free_valid,
+  input  logic [19:0] free_slot,
+  input  logic [3:0]  unsuccess_valid,
+  input  logic [27:0] unsuccess_slot
+);
+
+  logic [31:0] free_map [4];
+  logic [31:0] generation [4];
+  logic [22:0] half_count;
+  logic        tick;
+  logic [1:0]  next_channel;
+  logic [31:0] available;
+  logic [4:0]  choice;
+
+  // HALF PERIOD TICK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_count <= '0;
+      tick <= 1'b0;
+    end else if (half_count[22:7] >= cpl_timeout) begin
+      half_count <= '0;
+      tick <= 1'b1;
+    end else begin
+      half_count <= half_count + 23'd1;
+      tick <= 1'b0;
+    end
+  end
+
+  // CANDIDATE SLOT
+  // The candidate is chosen a cycle ahead to keep the search off the path from the allocation decision to the host queues.
+  // It cannot go stale, because only an allocation clears a bit and the next allocation is for another channel.
+  assign next_channel = alloc_fire ? query_channel + 2'd1 : query_channel;
+  assign available = free_map[next_channel];
+
+  always_comb begin
+    choice = '0;
+    for (int s = 31; s >= 0; s--) begin
+      if (available[s]) begin
+        choice = 5'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_ready <= 1'b0;
+    end else begin
+      slot_ready <= |available;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_choice <= choice;
+    slot_generation <= generation[next_channel][choice];
+  end
+
+  // PER SLOT STATE
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    for (genvar s = 0; s < 32; s++) begin : g_slot
+      logic       free_bit;
+      logic       generation_bit;
+      logic       marked_bit;
+      logic [1:0] cool_ticks;               // half periods left before release
+      logic       alloc_hit;
+      logic       free_hit;
+      logic       unsuccess_hit;
+      logic       cooling;
+      logic       release_now;
+
+      assign free_map[c][s] = free_bit;
+      assign generation[c][s] = generation_bit;
+
+      assign alloc_hit = alloc_fire && (query_channel == 2'(c)) && (slot_choice == 5'(s));
+      assign free_hit = free_valid[c] && (free_slot[5*c +: 5] == 5'(s));
+      assign cooling = free_hit && (marked_bit || unsuccess_hit);
+      assign release_now = tick && (cool_ticks == 2'd1);
+
+      always_comb begin
+        unsuccess_hit = 1'b0;
+        for (int w = 0; w < 4; w++) begin
+          if (unsuccess_valid[w] && (unsuccess_slot[7*w +: 7] == {2'(c), 5'(s)})) begin
+            unsuccess_hit = 1'b1;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          free_bit <= 1'b1;
+          generation_bit <= 1'b0;
+          marked_bit <= 1'b0;
+          cool_ticks <= 2'd0;
+        end else begin
+          if (alloc_hit) begin
+            free_bit <= 1'b0;
+            generation_bit <= ~generation_bit;
+          end else if ((free_hit && !cooling) || release_now) begin
+            free_bit <= 1'b1;
+          end
+
+          if (free_hit) begin
+            marked_bit <= 1'b0;
+          end else if (unsuccess_hit) begin
+            marked_bit <= 1'b1;
+          end
+
+          // A tick in the cycle of entry is not counted, which keeps the hold above two half periods.
+          if (cooling) begin
+            cool_ticks <= 2'd3;
+          end else if (tick && (cool_ticks != 2'd0)) begin
+            cool_ticks <= cool_ticks - 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
