@@ -1,4 +1,4 @@
-// Shared widths and field positions of Jamun-CRD.
+// Common widths and field positions of Jamun-CRD.
 package crd_pkg;
 
   // SIZES

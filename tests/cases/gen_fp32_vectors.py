@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the FP32 adder test vectors (operand a, operand b, expected sum)."""
 
 import argparse
 from pathlib import Path
@@ -78,14 +77,13 @@ def cancellation(rng, count):
 
 def subnormals(rng, count):
     # Subnormal with subnormal, and subnormal with small normal
-    quarter = count // 2
-    a1 = pack(random_sign(rng, quarter), np.zeros(quarter, int), random_fraction(rng, quarter))
-    b1 = pack(random_sign(rng, quarter), np.zeros(quarter, int), random_fraction(rng, quarter))
-    rest = count - quarter
+    half = count // 2
+    a1 = pack(random_sign(rng, half), np.zeros(half, int), random_fraction(rng, half))
+    b1 = pack(random_sign(rng, half), np.zeros(half, int), random_fraction(rng, half))
+    rest = count - half
     a2 = pack(random_sign(rng, rest), np.zeros(rest, int), random_fraction(rng, rest))
     b2 = pack(random_sign(rng, rest), rng.integers(1, 30, rest), random_fraction(rng, rest))
-    a, b = swap_some(rng, np.concatenate([a1, a2]), np.concatenate([b1, b2]))
-    return a, b
+    return swap_some(rng, np.concatenate([a1, a2]), np.concatenate([b1, b2]))
 
 
 def subnormal_results(rng, count):
@@ -164,7 +162,7 @@ def expected_sums(a, b):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the FP32 adder test vectors.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", type=Path,
                         default=Path(__file__).with_name("fp32_add_vectors.txt"))
