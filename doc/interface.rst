@@ -426,7 +426,7 @@ Registers are 32 bits and live in the core domain, so a ring reset alone keeps t
      - ``ECC_INJECT``
      - RW
      - 0
-     - bit 0 arm, bit 1 double, bits 8:2 entry (slot * 4 + beat), bits 11:9 data word, bits 17:12 bit; cleared by hardware after use
+     - bit 0 arm, bit 1 double, bits 8:2 entry (slot * 4 + beat), bits 11:9 data word, bits 17:12 bit; bit 0 is cleared by hardware after use and the other fields are kept
    * - 0x02
      - ``ECC_CORRECTED``
      - RO

@@ -680,7 +680,8 @@ class Engine:
             return Register(ID_CHANNEL + channel)
         if address == REG_ECC_INJECT:
             armed = self.ecc_inject[channel] & 1
-            return Register(self.ecc_inject[channel], 0 if armed or not quiet else 0xFFFFFFFF)
+            # The slot in bits 8:4 is the engine's choice, so only the other fields are compared.
+            return Register(self.ecc_inject[channel], 0 if armed or not quiet else 0xFFFFFE0F)
         if address == REG_EGRESS_WAIT:
             return Register(self.egress_wait[channel])
         names = {REG_ECC_CORRECTED: "corrected", REG_ECC_UNCORRECTABLE: "uncorrectable",
@@ -708,9 +709,10 @@ class Engine:
         """Record an injection armed when only this beat's last landing is left."""
         read = self.read_of(descriptor, chunk)
         self.ecc[(descriptor, chunk, beat)] = double
-        self.ecc_inject[read.channel] = 0
+        value = 1 | int(double) << 1 | beat << 2 | word << 9 | bit << 12
+        self.ecc_inject[read.channel] = value & ~1
         self._results.clear()
-        return read, (1 | int(double) << 1 | beat << 2 | word << 9 | bit << 12)
+        return read, value
 
     # RESULTS
 
