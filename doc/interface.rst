@@ -228,7 +228,9 @@ The header carries the PCIe completion fields in the bit positions below (DW0 in
 
 The west station places each beat from its own completion alone. The first byte of a completion lies at chunk offset ``256 - Byte Count``, so its first beat position is ``(256 - Byte Count)/64``, and each later beat of that completion takes the next position.
 
-A beat starts a new completion when the previous completion's beats are all taken, when its header differs from the previous beat's, or when it is the first beat after a core reset. A successful completion is malformed, and all its beats are dropped and counted in ``DROP_COUNT``, when any of these holds:
+The switch must keep three rules. The beats of one completion follow each other on a port with no other completion between them. The completions of one split read arrive in address order. A read gets at most one unsuccessful completion, and it covers exactly the rest of the read's Byte Count.
+
+A beat starts a new completion when the previous completion's beats are all taken, when the fields of its header listed below differ from the previous beat's, when it is the first beat after a core reset, or when it is the first beat after the quarantine (see Resets). A successful completion is malformed, and all its beats are dropped and counted in ``DROP_COUNT``, when any of these holds:
 
 - Type or Fmt is not as above, or a successful completion has no data
 - Byte Count is 0, over 256 or not a multiple of 64
@@ -241,7 +243,7 @@ Errors from the hosts
 ---------------------
 
 - A completion with data and EP set places its beats as usual. Those beats are poisoned: their writes leave with EP set, and their data is undefined.
-- A completion with unsuccessful status ends its request. The station makes one poisoned beat for each beat position from ``(256 - Byte Count)/64`` to 3, and counts it in ``UNSUCCESS_COUNT``. The slot is kept out of use after its release until a quarantine time has passed, so that a late completion of the timed-out request can never land in a later use of the slot.
+- A completion with unsuccessful status ends its request. The station makes one poisoned beat for each beat position from ``(256 - Byte Count)/64`` to 3, and counts it in ``UNSUCCESS_COUNT``. The slot is kept out of use after its release for at least ``CPL_TIMEOUT`` and at most 1.5 times ``CPL_TIMEOUT``, so that a late completion of the timed-out request can never land in a later use of the slot.
 - A lost completion is for the switch to time out. It must answer with an unsuccessful completion within the completion timeout, ``CPL_TIMEOUT``. The switch sends every successful completion once.
 - An unsuccessful completion must have no data, a Byte Count of 1 to 256 that is a multiple of 64, and the current epoch. Otherwise it is malformed, dropped and counted in ``DROP_COUNT`` only.
 - Where a descriptor breaks several reject rules, the lowest code is reported.
@@ -483,6 +485,8 @@ After every core reset, power-up included, the request generator issues no read 
 No port accepts a transfer while the logic behind it is in reset. Because the reset is synchronized, the ready outputs fall at most 5 ``clk_core`` cycles after ``core_rst_n`` falls, and a beat taken in those cycles is lost with the rest of the core state. They stay low while the reset is asserted and rise at most 6 ``clk_core`` cycles after ``core_rst_n`` rises. Words on ``ring_in`` are taken from 4 ``clk_ring`` cycles after ``ring_rst_n`` rises.
 
 A joint reset is seen as one only when ``ring_rst_n`` has been low for at least 4 ``clk_ring`` cycles before ``core_rst_n`` rises. Otherwise the pair acts as a core reset alone and advances the epoch.
+
+``CPL_TIMEOUT`` must cover the switch's own completion timeout plus the time a completion already sent needs to reach the west port. The epoch and generation checks then never decide a drop in normal use. They guard against a ``CPL_TIMEOUT`` set too short, and the testbench reaches them that way.
 
 The quarantine ends for good once it has passed. Raising ``CPL_TIMEOUT`` afterwards does not start it again.
 
