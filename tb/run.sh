@@ -8,11 +8,7 @@ period=${PERIOD_NS:-0.952}
 mkdir -p "$build"
 
 # SOURCES
-if [ -f "$root/rtl/files.f" ]; then
-  design="-f $root/rtl/files.f"
-else
-  design="$root/rtl/crd_pkg.sv $(ls "$root"/rtl/*.sv | grep -v '/crd_pkg.sv$') $(ls "$root"/models/*.sv 2>/dev/null || true)"
-fi
+design="-f $root/rtl/files.f $(ls "$root"/models/*.sv)"
 bench="$root/tb/crd_tb_pkg.sv $root/tb/crd_tb_host.sv $root/tb/crd_tb_east.sv $root/tb/crd_tb_ring.sv $root/tb/crd_tb.sv"
 
 # BUILD
