@@ -77,7 +77,7 @@
       "+test=workload",
       "+test=latency",
       "+test=reorder_split",
-      "+test=reorder_split +seed=2",
+      "+test=distance",
       "+test=errors",
       "+test=faults",
       "+test=backpressure",

@@ -6,6 +6,7 @@ import numpy as np
 # SIZES
 HOSTS = 4
 CHANNELS = 4
+SLOTS = 32                 # per channel
 BEATS = 4
 VALUES = 16
 WINDOWS = 32
@@ -254,24 +255,27 @@ class Completion:
     tag_xor: int = 0
     delay: int = 100
     gate: int = 0
+    start: int = 0             # cycles from the gate's release to the first beat
+    gap: int = 0               # idle cycles between beats
 
     def header(self, tag=0):
         return completion_header(self.length, self.byte_count, self.lower_address,
                                  self.status, self.poisoned, self.fmt, self.kind, tag)
 
 
-def data_completion(first, beats, delay=100, poisoned=False, gate=0, tag_xor=0):
+def data_completion(first, beats, delay=100, poisoned=False, gate=0, tag_xor=0, start=0,
+                    gap=0):
     byte_count = CHUNK_BYTES - BEAT_BYTES * first
     return Completion(length=16 * beats, byte_count=byte_count,
                       lower_address=(CHUNK_BYTES - byte_count) % 128, beats=beats,
                       position=first, poisoned=poisoned, delay=delay, gate=gate,
-                      tag_xor=tag_xor)
+                      tag_xor=tag_xor, start=start, gap=gap)
 
 
-def unsuccessful_completion(byte_count, status=STATUS_UR, delay=100, gate=0):
+def unsuccessful_completion(byte_count, status=STATUS_UR, delay=100, gate=0, start=0):
     return Completion(length=0, byte_count=byte_count,
                       lower_address=(CHUNK_BYTES - byte_count) % 128, beats=1,
-                      status=status, fmt=FMT_NO_DATA, delay=delay, gate=gate)
+                      status=status, fmt=FMT_NO_DATA, delay=delay, gate=gate, start=start)
 
 
 def is_malformed(completion):
@@ -560,6 +564,17 @@ class Engine:
         if count:
             self.confirm_translated(segment.descriptors[count - 1].index)
 
+    def done_count(self, finished):
+        """DONE_COUNT once exactly the given accepted descriptors of the segment have finished."""
+        count = 0
+        for record in self.segment.descriptors:
+            if record.translation is None:
+                raise ValueError("done count asked for while descriptors are held")
+            if record.code == 0 and record.index not in finished:
+                break
+            count += 1
+        return count
+
     def quiet(self):
         segment = self.segment
         return not self.held and segment.done_confirmed == len(segment.descriptors)
@@ -706,7 +721,10 @@ class Engine:
         self._results.clear()
 
     def arm_ecc(self, descriptor, chunk, beat, word, bit, double):
-        """Record an injection armed when only this beat's last landing is left."""
+        """Record an injection whose corrupted word is read once before it is rewritten.
+
+        That holds when only the beat's last landing is left, or when the next update
+        reads the word and the one after it takes a forward."""
         read = self.read_of(descriptor, chunk)
         self.ecc[(descriptor, chunk, beat)] = double
         value = 1 | int(double) << 1 | beat << 2 | word << 9 | bit << 12

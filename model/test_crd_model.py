@@ -401,6 +401,24 @@ def test_counters_in_queue_order():
     assert (counters["drop"], counters["unsuccess"], counters["poison"]) == (4, 1, 2)
 
 
+def test_done_count_waits_for_older_descriptors():
+    engine = engine_with_windows()
+    engine.write(0, m.REG_CTRL, 1)
+    push(engine, 1 << 43, 2 << 43, 1)
+    push(engine, 1 << 43, 2 << 43, 0)
+    push(engine, (1 << 43) | 0x100, (2 << 43) | 0x100, 2)
+    assert engine.done_count({2}) == 0
+    assert engine.done_count({0}) == 2
+    assert engine.done_count({0, 2}) == 3
+
+
+def test_real_completion_after_time_out_is_a_repeat():
+    outcome = m.land_host([m.unsuccessful_completion(256, delay=1),
+                           m.data_completion(0, 4, delay=2, gate=1, start=5)])
+    assert [landing.poisoned for landing in outcome.landings] == [True] * 4
+    assert (outcome.channel_drops, outcome.unsuccessful) == (4, 1)
+
+
 # RULES THAT MUST FAIL WHEN WRONG
 
 def test_positive_zero_identity_is_caught(monkeypatch):

@@ -198,11 +198,13 @@ module crd_tb;
     stale_channel = '{default: 0};
   endfunction
 
-  task automatic wait_mid_completion();
+  task automatic wait_mid_completion(output bit met);
+    met = 0;
     for (int count = 0; count < 64; count++) begin
       for (int host = 0; host < HOSTS; host++) begin
         if (host_mid[host]) begin
           note($sformatf("core reset at cycle %0d meets a completion part sent at host %0d", cycle, host));
+          met = 1;
           return;
         end
       end
@@ -326,8 +328,10 @@ module crd_tb;
         plans = plans_of[key];
         foreach (plans[index]) begin
           int plan;
+          int gate;
           plan = plans[index];
-          if (plan_records[plan][167:160] == 0 && !plan_sent.exists(plan)) begin
+          gate = int'(plan_records[plan][167:160]);
+          if ((gate == 0 || gate_open.exists(gate)) && !plan_sent.exists(plan)) begin
             return 0;
           end
         end
@@ -476,12 +480,21 @@ module crd_tb;
         'h04: repeat (argument) @(posedge clk_core);
         'h05: while (writes_done < int'(argument)) @(posedge clk_core);
         'h06: begin
+          bit met;
           if (argument[0]) begin
-            wait_mid_completion();
+            wait_mid_completion(met);
+            if (argument[2] && !met) begin
+              fail("the core reset met no completion part sent");
+            end
           end
           apply_reset(argument[0], argument[1], int'(data[15:0]), int'(data[31:16]), 0);
         end
-        'h07: gate_open[int'(argument)] = 1;
+        'h07: begin
+          if (!gate_open.exists(int'(argument))) begin
+            gate_open[int'(argument)] = 1;
+            gate_cycle[int'(argument)] = cycle;
+          end
+        end
         'h08: program_arm_ecc(int'(argument), data);
         'h09: while (!read_hosts.exists(int'(argument)) || read_hosts[int'(argument)] < HOSTS) begin
           @(posedge clk_core);
@@ -537,9 +550,41 @@ module crd_tb;
     end
   endtask
 
+  // UPDATE DISTANCES
+  // The accumulator is not visible, so the distance between two updates of one entry is
+  // estimated from their west port cycles plus one cycle per lane hop to the channel.
+  task automatic report_distances();
+    int counts [8];
+    step_name = "update distances";
+    counts = '{default: 0};
+    foreach (arrivals[key]) begin
+      longint times [$];
+      times = arrivals[key];
+      times.sort();
+      for (int index = 1; index < times.size(); index++) begin
+        counts[times[index] - times[index-1] > 7 ? 7 : int'(times[index] - times[index-1])]++;
+      end
+    end
+    for (int distance = 0; distance < 7; distance++) begin
+      note($sformatf("updates of one entry at estimated distance %0d: %0d", distance,
+                     counts[distance]));
+    end
+    note($sformatf("updates of one entry at estimated distance 7 or more: %0d", counts[7]));
+    for (int distance = 1; distance <= 5; distance++) begin
+      if (counts[distance] == 0) begin
+        fail($sformatf("no two updates of one entry came at estimated distance %0d", distance));
+      end
+    end
+  endtask
+
   // FIGURES
   task automatic report_figures();
     step_name = "figures";
+    if (distance_report) begin
+      note($sformatf("%0d timed beats, %0d taken after their planned cycle (worst %0d cycles late)",
+                     timed_beats, timed_late, timed_worst));
+      report_distances();
+    end
     if (measure_latency) begin
       if (latency_chunks == 0) begin
         fail("no chunk gave a latency sample");

@@ -25,6 +25,10 @@ module crd_tb_host #(
     int          position;
     longint      due;
     int          gate;
+    int          start;                       // cycles after the gate opens
+    int          gap;                         // idle cycles between beats
+    longint      planned;                     // cycle of the first beat
+    longint      hold_until;
     longint      read_cycle;
     logic [63:0] address;
     int          sent;
@@ -38,6 +42,8 @@ module crd_tb_host #(
   int          tags_open [int];               // tag -> completions not yet sent
   bit          reset_seen;
   longint      last_unplanned_due;
+  longint      tag_cycle [int];               // tag bits 7:0 -> cycle of the last read
+  longint      first_read_rise = -1;
 
   initial begin
     rq_ready = 1'b0;
@@ -80,7 +86,7 @@ module crd_tb_host #(
       plans = plans_of[key];
       foreach (plans[order]) begin
         completion_t item;
-        logic [191:0] plan;
+        logic [255:0] plan;
         plan = plan_records[plans[order]];
         item.read = read;
         item.plan = plans[order];
@@ -90,6 +96,8 @@ module crd_tb_host #(
         item.position = int'(plan[127:120]);
         item.due = cycle + longint'(plan[159:128]);
         item.gate = int'(plan[167:160]);
+        item.start = int'(plan[207:192]);
+        item.gap = int'(plan[215:208]);
         item.read_cycle = cycle;
         item.address = address;
         item.sent = 0;
@@ -119,6 +127,8 @@ module crd_tb_host #(
       end
       last_unplanned_due = item.due;
       item.gate = 0;
+      item.start = 0;
+      item.gap = 0;
       item.read_cycle = cycle;
       item.address = address;
       item.sent = 0;
@@ -162,6 +172,14 @@ module crd_tb_host #(
     if (tags_open.exists(tag) && tags_open[tag] > 0) begin
       fail($sformatf("host %0d read tag %h is already outstanding", HOST, tag));
     end
+    if (HOST == 0 && first_read_rise != core_rise_cycle) begin
+      first_read_rise = core_rise_cycle;
+      if (tag_cycle.exists(tag[7:0])) begin
+        note($sformatf("the first read after the core reset, tag %h, has the slot, channel and generation of a read before it",
+                       tag));
+      end
+    end
+    tag_cycle[tag[7:0]] = cycle;
 
     read = match_read(address, tag);
     if (read < 0) begin
@@ -188,6 +206,7 @@ module crd_tb_host #(
     int key;
     int first;
     int positions;
+    int hops;
     logic [9:0] tag;
     key = current.read * 4 + HOST;
     tag = read_tag[current.read];
@@ -205,6 +224,11 @@ module crd_tb_host #(
       return;
     end else begin
       positions = 1 << ((256 - int'(header[43:32])) / 64 + beat);
+      if (distance_report && !(landed.exists(key) && (landed[key] & positions) != 0)) begin
+        hops = HOST - int'(read_records[current.read][295:288]);
+        hops = hops < 0 ? -hops : hops;
+        arrivals[current.read * 4 + (256 - int'(header[43:32])) / 64 + beat].push_back(cycle + hops);
+      end
     end
 
     for (int position = 0; position < 4; position++) begin
@@ -237,6 +261,16 @@ module crd_tb_host #(
 
   function automatic void take_beat();
     logic [9:0] tag;
+    longint     expected;
+    if (distance_report && current.gate != 0) begin
+      expected = current.planned + longint'(current.sent) * (1 + current.gap);
+      timed_beats++;
+      if (cycle > expected) begin
+        timed_late++;
+        timed_worst = cycle - expected > timed_worst ? cycle - expected : timed_worst;
+      end
+    end
+    current.hold_until = cycle + 1 + current.gap;
     if (!core_reset_low) begin
       if (current.read_cycle < core_rise_cycle) begin
         note_stale(current.header);
@@ -294,18 +328,29 @@ module crd_tb_host #(
   end
 
   // DRIVE
+  // A gated completion goes no earlier than its start after the gate opens.
+  function automatic longint first_cycle(completion_t item);
+    if (item.gate != 0 && gate_cycle[item.gate] + item.start > item.due) begin
+      return gate_cycle[item.gate] + item.start;
+    end
+    return item.due;
+  endfunction
+
   function automatic bit pick_next();
     int best = -1;
     foreach (waiting[index]) begin
       completion_t item;
       item = waiting[index];
-      if (item.due > cycle || item.order != next_order[item.read]) begin
+      if (item.order != next_order[item.read]) begin
         continue;
       end
       if (item.gate != 0 && !gate_open.exists(item.gate)) begin
         continue;
       end
-      if (best < 0 || item.due < waiting[best].due) begin
+      if (first_cycle(item) > cycle) begin
+        continue;
+      end
+      if (best < 0 || first_cycle(item) < first_cycle(waiting[best])) begin
         best = index;
       end
     end
@@ -313,6 +358,8 @@ module crd_tb_host #(
       return 0;
     end
     current = waiting[best];
+    current.planned = first_cycle(current);
+    current.hold_until = cycle;
     waiting.delete(best);
     return 1;
   endfunction
@@ -356,7 +403,8 @@ module crd_tb_host #(
         if (sending) begin
           present_beat();
         end
-      end else if (sending && random_below(HOST, 256) >= gap_chance[HOST]) begin
+      end else if (sending && cycle >= current.hold_until
+                   && random_below(HOST, 256) >= gap_chance[HOST]) begin
         present_beat();
       end
     end

@@ -11,14 +11,14 @@ package crd_tb_pkg;
   localparam int RING_TAKE = 4;
   localparam int LATENCY_BOUND = 20;
   localparam int RING_TIMEOUT = 400;        // clk_ring cycles for one response
-  localparam int FORMAT_VERSION = 1;
+  localparam int FORMAT_VERSION = 2;
 
   // CASE FILES
   logic [63:0]  case_words [int];
   logic [127:0] ring_steps [int];
   logic [255:0] desc_records [int];
   logic [319:0] read_records [int];
-  logic [191:0] plan_records [int];
+  logic [255:0] plan_records [int];
   logic [127:0] region_records [int];
   logic [511:0] memory_words [int];
   logic [351:0] expect_records [int];
@@ -42,6 +42,7 @@ package crd_tb_pkg;
   int     wr_stall_chance [HOSTS];
   int     gap_chance [HOSTS];
   bit     deliver_stale;
+  bit     distance_report;
   bit     reorder_unplanned;
   int     window_first;
   int     window_last;
@@ -72,6 +73,7 @@ package crd_tb_pkg;
   bit         plan_sent [int];
   bit         default_sent [int];           // read * 4 + host
   bit         gate_open [int];
+  longint     gate_cycle [int];
   int         landed [int];                 // read * 4 + host: positions landed
   int         landing_count [int];
   longint     last_landing [int];
@@ -81,6 +83,10 @@ package crd_tb_pkg;
   int         west_taken [HOSTS];
   int         stale_top;
   int         stale_channel [CHANNELS];
+  longint     arrivals [int][$];            // read * 4 + position: landing cycle plus lane hops
+  int         timed_beats;
+  int         timed_late;
+  longint     timed_worst;
 
   // WRITES
   bit expect_seen [int];                    // record * 4 + host
@@ -240,6 +246,7 @@ package crd_tb_pkg;
       gap_chance[host] = int'(case_words[11 + host][55:48]);
     end
     deliver_stale = case_words[15][0];
+    distance_report = case_words[15][1];
     window_first = int'(case_words[16]);
     window_last = int'(case_words[17]);
     case_timeout = longint'(case_words[18]);
