@@ -1,0 +1,32 @@
+# DESIGN
+set sram_masters {fakeregfile_128x64}
+set hard_blocks {}
+set sdc_file constraints/crd_channel.func.sdc
+
+# FLOORPLAN
+set core_margin 0.540                 ;# two rows clear of the block edge on every side
+set sram_gap 4.000                    ;# between banks, all of it kept free of rows
+set sram_pin_keepout 3.000            ;# west of each bank, where its 212 pins leave on M4
+set sram_keepout 1.000                ;# north, south and east of each bank
+set pin_layers_horizontal {M4 M6}     ;# west and east edges
+set pin_layers_vertical {M3 M5}       ;# north and south edges
+set pin_corner_keepout 1.000
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25                   ;# sign-off allows 30 um from any cell to a tap
+
+# POWER GRID
+# The channel has 0.5% of static drop, fed from its M6 supply pins. Most of it is in the cell rails
+# between M5 straps, so the M5 pitch is half the kit's usual one, and M6 follows at twice that.
+set grid_m5 {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.42}
+set grid_m6 {-width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.424}
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.74                ;# the channel runs at about 70%; a little room for buffers
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
+
+# SCAN
+set scan_chains 4

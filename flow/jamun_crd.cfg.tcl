@@ -1,0 +1,37 @@
+# DESIGN
+set sram_masters {fakeram_256x64 fakeram7_128x64}
+set hard_blocks {crd_channel}
+set sdc_file constraints/jamun_crd.func.sdc
+
+# FLOORPLAN
+set core_margin 0.540                 ;# two rows clear of the die edge on every side
+set sram_pin_keepout 4.000            ;# west of each SRAM, where its pins leave on M4
+set sram_keepout 1.000                ;# other sides of the SRAMs
+set channel_keepout 0.540             ;# around each channel, so the top's rows stop short of its pins
+set pin_layers_horizontal {M4 M6}     ;# west and east edges
+set pin_layers_vertical {M5}          ;# north edge; M7 is not needed for 113 pins
+set pin_corner_keepout 2.000
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+# Cell rails and M5/M6 straps in the strips and bands, M7 straps that also land on the channels' M6 pins,
+# and the M8/M9 mesh that the bumps feed (a bump every 30 um on each rail). The top has 1.5% of static
+# drop; with the kit's usual pitches it read 4.9% at placement, and each level of the grid had to be
+# about twice as dense to come under 1%: M5 and M6 as in the channels, M7 at 5 um and M8/M9 at 15 um.
+set grid_m5 {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.42}
+set grid_m6 {-width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.424}
+set grid_m7 {-width 0.544 -spacing 0.48 -pitch 5.0 -offset 1.0}
+set grid_m8 {-width 1.6 -spacing 5.9 -pitch 15.0 -offset 2.5}
+set grid_m9 {-width 1.6 -spacing 5.9 -pitch 15.0 -offset 2.5}
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55                ;# the strips run at about 40%; spread them to leave room for wires
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
+
+# SCAN
+set scan_chains 4

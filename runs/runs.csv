@@ -1,0 +1,14 @@
+run,level,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+r01,crd_channel,flow development,detailed placement (legality check failed),,,,not routed,not routed,
+r02,crd_channel,flow development,detailed placement,0.0,0.0,21.1,not routed,not routed,13346
+r03,jamun_crd,flow development,detailed placement,-277.0,-862955,20.9,not routed,not routed,78057
+r04,jamun_crd,flow development,detailed placement,-123.5,-1972.9,19.9,not routed,not routed,
+r05,jamun_crd,flow development,detailed placement,-108.0,-193.4,20.8,not routed,not routed,
+r06,crd_channel,RTL trial,detailed placement,0.0,0.0,16.2,not routed,not routed,14261
+r06,jamun_crd,RTL trial,detailed placement,-25.8,-65.5,24.2,not routed,not routed,90135
+r07,crd_channel,RTL trial,detailed placement,-19.1,-37.3,18.5,not routed,not routed,14454
+r07,jamun_crd,RTL trial,detailed placement,-12.7,-12.7,25.7,not routed,not routed,90160
+r08,crd_channel,RTL trial,detailed placement,0.0,0.0,18.2,not routed,not routed,14267
+r08,jamun_crd,RTL trial,detailed placement,0.0,0.0,22.8,not routed,not routed,90161
+r09,crd_channel,RTL,detailed placement,0.0,0.0,18.5,not routed,not routed,14268
+r09,jamun_crd,RTL,detailed placement,-34.5,-34.5,25.8,not routed,not routed,89998

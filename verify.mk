@@ -1,0 +1,48 @@
+# VERIFICATION TARGETS
+BENCH_RUNS := "+test=workload" "+test=latency" "+test=reorder_split" "+test=distance" \
+  "+test=errors" "+test=faults" "+test=backpressure" "+test=backpressure +seed=2 +reorder" \
+  "+test=ring" "+test=resets" "+test=resets +seed=2" "+test=reset_sweep"
+SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_CORES ?= 4
+CHECKS := check-model check-adder check-proof check-proof-fault bench \
+  signoff-function-channel signoff-function-top \
+  place-channel place-top early-channel early-top check-floorplan
+
+.PHONY: check $(CHECKS) model
+
+check:
+	@scripts/check.sh $(CHECKS)
+
+check-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+check-adder:
+	tests/unit/run_fp32.sh
+
+check-proof:
+	$(MAKE) -C formal prove
+
+check-proof-fault:
+	$(MAKE) -C formal fault
+
+bench:
+	tb/run.sh $(BENCH_RUNS)
+
+model:
+	model/murphi/run.sh
+
+# SIGN-OFF, FUNCTION GROUP
+signoff-function-channel:
+	signoff run signoff/crd_channel.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/crd_channel.function
+
+signoff-function-top:
+	signoff run signoff/jamun_crd.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/jamun_crd.function
+
+# SIGN-OFF, EARLY CONSTRAINTS AND TAPS
+early-channel: $(CHANNEL)/placed.def
+	signoff run signoff/crd_channel.toml --early $< -j $(SIGNOFF_CORES)
+
+early-top: $(TOP)/placed.def
+	signoff run signoff/jamun_crd.toml --early $< -j $(SIGNOFF_CORES)
