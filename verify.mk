@@ -4,7 +4,7 @@ BENCH_RUNS := "+test=workload" "+test=latency" "+test=reorder_split" "+test=dist
   "+test=ring" "+test=resets" "+test=resets +seed=2" "+test=reset_sweep"
 SIGNOFF_FUNCTION ?= lock,design,bench
 SIGNOFF_CORES ?= 4
-CHECKS := check-model check-adder check-proof check-proof-fault bench \
+CHECKS := check-model check-adder check-proof check-proof-fault \
   signoff-function-channel signoff-function-top \
   place-channel place-top early-channel early-top check-floorplan
 
