@@ -44,5 +44,5 @@ signoff-function-top:
 early-channel: $(CHANNEL)/placed.def
 	signoff run signoff/crd_channel.toml --early $< -j $(SIGNOFF_CORES)
 
-early-top: $(TOP)/placed.def
-	signoff run signoff/jamun_crd.toml --early $< -j $(SIGNOFF_CORES)
+early-top: $(TOP)/placed.def views-channel
+	signoff run signoff/jamun_crd.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES)
