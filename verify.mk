@@ -2,13 +2,14 @@
 BENCH_RUNS := "+test=workload" "+test=latency" "+test=reorder_split" "+test=distance" \
   "+test=errors" "+test=faults" "+test=backpressure" "+test=backpressure +seed=2 +reorder" \
   "+test=ring" "+test=resets" "+test=resets +seed=2" "+test=reset_sweep"
+BENCH_FILES := tb/crd_tb_pkg.sv tb/crd_tb_host.sv tb/crd_tb_east.sv tb/crd_tb_ring.sv tb/crd_tb.sv
 SIGNOFF_FUNCTION ?= lock,design,bench
 SIGNOFF_CORES ?= 4
-CHECKS := check-model check-adder check-proof check-proof-fault \
+CHECKS := check-model check-adder check-proof check-proof-fault check-four-state \
   signoff-function-channel signoff-function-top \
   place-channel place-top early-channel early-top check-floorplan
 
-.PHONY: check $(CHECKS) model
+.PHONY: check $(CHECKS) bench model
 
 check:
 	@scripts/check.sh $(CHECKS)
@@ -24,6 +25,11 @@ check-proof:
 
 check-proof-fault:
 	$(MAKE) -C formal fault
+
+# Every output must be known once reset has acted, from an unknown start; the bench checks it in four states.
+check-four-state:
+	$(call simulate4,+test=latency,$(BUILD_DIR)/xsim/latency.log)
+	$(call simulate4,+test=resets,$(BUILD_DIR)/xsim/resets.log)
 
 bench:
 	tb/run.sh $(BENCH_RUNS)
