@@ -155,3 +155,23 @@ Second review
      - serious
      - A slot that took an unsuccessful completion cools for ``CPL_TIMEOUT`` after its release before reuse.
      - protocol model; testbench run ``test=resets`` (slot reuse with a late completion in flight)
+
+Findings from the first simulation of the whole design
+------------------------------------------------------
+
+The sustained workload showed a fault of the architecture, so the change that answers it is reviewed here like the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - A lane hop takes one cycle, so station ``h`` reaches channel ``c`` after ``1 + |h - c|`` cycles. With every host sending four-beat bursts to the channels in turn and each accumulator taking exactly one beat a cycle, no request stagger lets the four hosts' bursts land back to back at every channel. The two-entry lane buffers have no spare room, and a beat waiting for its own accumulator blocks through traffic behind it, so every overlap costs a west port a cycle for good (51.8 GB/s measured, 56.6 with burst-finishing arbitration alone).
+     - serious
+     - A holding queue beside each crossbar input takes a beat bound for the local channel off the lane at once, so through traffic passes it while it waits for the accumulator. A behavioural model of three-beat queues reached 67.2 GB/s with the real workload and with equal host latencies.
+     - testbench run ``test=workload`` (``FIGURE host_gbps``)
