@@ -11,6 +11,7 @@
     "rtl/crd_egress.sv",
     "rtl/crd_fp32_add.sv",
     "rtl/crd_header_skid.sv",
+    "rtl/crd_hold_queue.sv",
     "rtl/crd_merge_point.sv",
     "rtl/crd_port_buffer.sv",
     "rtl/crd_request_gen.sv",

@@ -10,6 +10,7 @@
     "rtl/crd_egress.sv",
     "rtl/crd_fp32_add.sv",
     "rtl/crd_header_skid.sv",
+    "rtl/crd_hold_queue.sv",
     "rtl/crd_ring_node.sv",
     "rtl/crd_secded_dec.sv",
     "rtl/crd_secded_enc.sv",

@@ -143,6 +143,7 @@ module crd_egress
   logic [1:0]              queue_read;
   logic [1:0]              queue_count;
   logic                    queue_empty;
+  logic [ENTRY_W-1:0]      queue_head;
   logic [ENTRY_W-1:0]      out_entry;
   logic                    out_load;
   logic                    from_queue;
@@ -191,6 +192,10 @@ module crd_egress
     end
   end
 
+  // The read pointer counts 0 to 2, so its high bit alone picks entry 2 and
+  // no read can fall past the end of the queue.
+  assign queue_head = queue_read[1] ? queue[2] : queue[queue_read[0]];
+
   // EGRESS PORT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,7 +207,7 @@ module crd_egress
 
   always_ff @(posedge clk) begin
     if (from_queue) begin
-      out_entry <= queue[queue_read];
+      out_entry <= queue_head;
     end else if (out_load) begin
       out_entry <= incoming;
     end

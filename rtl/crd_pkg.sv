@@ -1,6 +1,9 @@
 // Common widths and field positions of Jamun-CRD.
 package crd_pkg;
 
+  // A few sizes and fields are listed for the reader and used by no module.
+  // verilator lint_off UNUSEDPARAM
+
   // SIZES
   localparam int HOSTS = 4;
   localparam int CHANNELS = 4;
@@ -46,5 +49,7 @@ package crd_pkg;
   localparam int RING_ERROR = 26;
   localparam int RING_NODE_LO = 27;         // [29:27]
   localparam int RING_CMD_LO = 30;          // [31:30]
+
+  // verilator lint_on UNUSEDPARAM
 
 endpackage

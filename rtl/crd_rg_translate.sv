@@ -271,7 +271,12 @@ module crd_rg_translate (
 
   always_ff @(posedge clk) begin
     if (window_valid_q && !is_destination) begin
-      next_source[56*window_step_q[2:1] +: 56] <= translated;
+      case (window_step_q[2:1])
+        2'd0: next_source[55:0] <= translated;
+        2'd1: next_source[111:56] <= translated;
+        2'd2: next_source[167:112] <= translated;
+        default: next_source[223:168] <= translated;
+      endcase
     end
   end
 

@@ -118,10 +118,13 @@ module crd_top_regs (
       ADDR_CPL_TIMEOUT: read_value = {16'd0, cpl_timeout};
       ADDR_UNSUCCESS_COUNT: read_value = unsuccess_count;
       default: begin
-        if (is_desc_stage) begin
-          read_value = desc_stage[32*reg_addr[1:0] +: 32];
-        end else if (is_win_stage) begin
-          read_value = win_stage[32*reg_addr[1:0] +: 32];
+        for (int word = 0; word < 4; word++) begin
+          if (is_desc_stage && (reg_addr[1:0] == 2'(word))) begin
+            read_value = desc_stage[32*word +: 32];
+          end
+          if (is_win_stage && (reg_addr[1:0] == 2'(word))) begin
+            read_value = win_stage[32*word +: 32];
+          end
         end
       end
     endcase
@@ -206,14 +209,21 @@ module crd_top_regs (
         cpl_timeout <= reg_wdata[15:0];
       end
 
-      if (plain_write & is_desc_stage) begin
-        desc_stage[32*reg_addr[1:0] +: 32] <= reg_wdata;
+      // Words are selected by constant slices, one compare each, rather than by a variable part-select.
+      for (int word = 0; word < 4; word++) begin
+        if (plain_write && is_desc_stage && (reg_addr[1:0] == 2'(word))) begin
+          desc_stage[32*word +: 32] <= reg_wdata;
+        end
       end
 
       if (wait_win_read & win_read_done) begin
         win_stage <= win_entry_out;
-      end else if (plain_write & is_win_stage) begin
-        win_stage[32*reg_addr[1:0] +: 32] <= reg_wdata;
+      end else begin
+        for (int word = 0; word < 4; word++) begin
+          if (plain_write && is_win_stage && (reg_addr[1:0] == 2'(word))) begin
+            win_stage[32*word +: 32] <= reg_wdata;
+          end
+        end
       end
     end
   end

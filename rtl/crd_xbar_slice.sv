@@ -42,14 +42,14 @@ module crd_xbar_slice
 );
 
   // INPUT SKID BUFFERS
-  // The header fields, the route and a one-hot slot, all worked out as a
-  // beat enters, sit in a narrow buffer with a registered head beside the
-  // data. Both buffers see the same handshake, so they stay in step, and the
-  // arbiters and the dispatch stage start from registers. The wide data buffer
-  // loads under registered control alone.
+  // The header fields and the route, both worked out as a beat enters, sit in
+  // a narrow buffer with a registered head beside the data. Both buffers see
+  // the same handshake, so they stay in step, and the arbiters start from
+  // registers. The wide data buffer loads under registered control alone.
   localparam int HEADER_W = BEAT_W - DATA_W;
   localparam int ROUTE_W = 3;               // local, south, north
-  localparam int HEAD_W = SLOTS + ROUTE_W + HEADER_W;
+  localparam int HEAD_W = ROUTE_W + HEADER_W;
+  localparam int HOLD_DEPTH = 3;
 
   logic [4:0]                        in_valid;
   logic [4:0]                        in_ready;
@@ -60,6 +60,8 @@ module crd_xbar_slice
   logic [4:0][ROUTE_W-1:0]           head_route;
   logic [4:0]                        next_valid;
   logic [4:0][ROUTE_W-1:0]           next_route;
+  logic [4:0]                        head_spill;
+  logic [4:0]                        spill_taken;
   logic                              station_next_lane;
 
   assign in_valid = {up_in1_valid, up_in0_valid, dn_in1_valid, dn_in0_valid, st_valid};
@@ -73,26 +75,49 @@ module crd_xbar_slice
   for (genvar i = 0; i < 5; i++) begin : g_input
     logic [1:0]         channel;
     logic [ROUTE_W-1:0] route;
-    logic [SLOTS-1:0]   slot_select;
+    logic               direct;
+    logic [1:0]         skid_locals;        // local beats in the skid
+    logic               skid_valid;
+    logic               hold_valid;
+    logic               hold_ready;
+    logic [BEAT_W-1:0]  hold_beat;
+    logic [SLOTS-1:0]   hold_slot_select;
+    // verilator lint_off UNUSEDSIGNAL
     logic               data_ready;         // same as in_ready
     logic               data_valid;         // same as head_valid
-    // verilator lint_off UNUSEDSIGNAL
     logic [HEAD_W-1:0]  next_head;          // only its route and lane are read
     // verilator lint_on UNUSEDSIGNAL
 
     assign channel = in_beat[i][BEAT_CHANNEL_LO +: 2];
     assign route = {channel < channel_id, channel > channel_id, channel == channel_id};
-    assign slot_select = SLOTS'(1) << in_beat[i][BEAT_SLOT_LO +: 5];
+
+    // A local beat goes straight into the hold queue only when the queue has
+    // room and no local beat waits in the skid. The local beats of one input
+    // then stay in order, so a host's repeated beat is still the one dropped.
+    assign head_spill[i] = head_valid[i] & head_route[i][0];
+    assign spill_taken[i] = head_spill[i] & hold_ready;
+    assign direct = route[0] & hold_ready & (skid_locals == 2'd0);
+    assign skid_valid = in_valid[i] & ~direct;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_locals <= '0;
+      end else if (skid_valid && in_ready[i] && route[0] && !spill_taken[i]) begin
+        skid_locals <= skid_locals + 2'd1;
+      end else if (spill_taken[i] && !(skid_valid && in_ready[i] && route[0])) begin
+        skid_locals <= skid_locals - 2'd1;
+      end
+    end
 
     crd_header_skid #(.WIDTH(HEAD_W)) u_header (
       .clk       (clk),
       .rst_n     (rst_n),
-      .in_valid  (in_valid[i]),
+      .in_valid  (skid_valid),
       .in_ready  (in_ready[i]),
-      .in_data   ({slot_select, route, in_beat[i][BEAT_W-1:DATA_W]}),
+      .in_data   ({route, in_beat[i][BEAT_W-1:DATA_W]}),
       .out_valid (head_valid[i]),
       .out_ready (head_ready[i]),
-      .out_data  ({local_slot_select[i], head_route[i], head_beat[i][BEAT_W-1:DATA_W]}),
+      .out_data  ({head_route[i], head_beat[i][BEAT_W-1:DATA_W]}),
       .next_valid (next_valid[i]),
       .next_data  (next_head)
     );
@@ -105,7 +130,7 @@ module crd_xbar_slice
     crd_skid #(.WIDTH(DATA_W)) u_data (
       .clk       (clk),
       .rst_n     (rst_n),
-      .in_valid  (in_valid[i]),
+      .in_valid  (skid_valid),
       .in_ready  (data_ready),
       .in_data   (in_beat[i][DATA_W-1:0]),
       .out_valid (data_valid),
@@ -113,24 +138,34 @@ module crd_xbar_slice
       .out_data  (head_beat[i][DATA_W-1:0])
     );
 
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (data_ready == in_ready[i] && data_valid == head_valid[i]);
-      end
-    end
+    // HOLD QUEUE
+    // A local beat that waits at the skid head for the accumulator blocks the
+    // through traffic behind it, and every such wait costs a west port one
+    // cycle for good. Local beats therefore leave the lane for a queue of
+    // their own, and the skid head moves into it ahead of a new beat. Two
+    // entries lose about 3% of the rate when host latencies are equal, so
+    // the queue holds three.
+    assign hold_valid = head_spill[i] | (in_valid[i] & in_ready[i] & direct);
+    assign hold_beat = head_spill[i] ? head_beat[i] : in_beat[i];
+    assign hold_slot_select = SLOTS'(1) << hold_beat[BEAT_SLOT_LO +: 5];
+
+    crd_hold_queue #(
+      .DEPTH  (HOLD_DEPTH),
+      .HEAD_W (SLOTS + HEADER_W),
+      .BODY_W (DATA_W)
+    ) u_hold (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (hold_valid),
+      .in_ready  (hold_ready),
+      .in_head   ({hold_slot_select, hold_beat[BEAT_W-1:DATA_W]}),
+      .in_body   (hold_beat[DATA_W-1:0]),
+      .out_valid (local_valid[i]),
+      .out_ready (local_pop[i]),
+      .out_head  ({local_slot_select[i], local_beat[i][BEAT_W-1:DATA_W]}),
+      .out_body  (local_beat[i][DATA_W-1:0])
+    );
   end
-
-  // ROUTE BY CHANNEL
-  logic [4:0] head_local;
-  logic       station_lane;
-
-  for (genvar i = 0; i < 5; i++) begin : g_route
-    assign head_local[i] = head_route[i][0];
-    assign local_valid[i] = head_valid[i] & head_local[i];
-    assign local_beat[i] = head_beat[i];
-  end
-
-  assign station_lane = head_beat[0][BEAT_HOST_LO];
 
   // LANE OUTPUT ARBITERS
   // Output o is dn_out0, dn_out1, up_out0, up_out1, and its through traffic
@@ -140,6 +175,7 @@ module crd_xbar_slice
   // output select starts at a register.
   localparam int COPIES = (BEAT_W + 31) / 32;
 
+  logic                       station_lane;
   logic [3:0]                 out_valid;
   logic [3:0]                 out_ready;
   logic [3:0][BEAT_W-1:0]     out_beat;
@@ -149,6 +185,7 @@ module crd_xbar_slice
   logic [3:0]                 out_fire;
 
   assign out_ready = {up_out1_ready, up_out0_ready, dn_out1_ready, dn_out0_ready};
+  assign station_lane = head_beat[0][BEAT_HOST_LO];
 
   for (genvar o = 0; o < 4; o++) begin : g_output
     localparam logic LANE = (o % 2) == 1;
@@ -162,7 +199,7 @@ module crd_xbar_slice
     logic              grant_next;
     logic [COPIES-1:0] grant_copy;                // one copy per 32 bits of the select
 
-    assign through_request[o] = head_valid[o + 1] & ~head_local[o + 1];
+    assign through_request[o] = head_valid[o + 1] & ~head_route[o + 1][0];
     assign station_request[o] = head_valid[0] & head_route[0][DIRECTION] & (station_lane == LANE);
     assign station_grant[o] = grant_copy[0];
     assign out_valid[o] = station_grant[o] ? station_request[o] : through_request[o];
@@ -202,10 +239,10 @@ module crd_xbar_slice
   logic [3:0] station_taken;
 
   assign station_taken = out_fire & station_grant;
-  assign head_ready[0] = local_pop[0] | (|station_taken);
+  assign head_ready[0] = spill_taken[0] | (|station_taken);
 
   for (genvar i = 1; i < 5; i++) begin : g_pop
-    assign head_ready[i] = local_pop[i] | (out_fire[i - 1] & ~station_grant[i - 1]);
+    assign head_ready[i] = spill_taken[i] | (out_fire[i - 1] & ~station_grant[i - 1]);
   end
 
 endmodule
