@@ -1,23 +1,14 @@
 // Common widths and field positions of Jamun-CRD.
 package crd_pkg;
 
-  // A few sizes and fields are listed for the reader and used by no module.
-  // verilator lint_off UNUSEDPARAM
-
   // SIZES
-  localparam int HOSTS = 4;
-  localparam int CHANNELS = 4;
   localparam int SLOTS = 32;
   localparam int BEATS = 4;                 // 64 B beats in a 256 B chunk
   localparam int VALUES = 16;               // FP32 values in a beat
-  localparam int DESC_ENTRIES = 16;         // in-flight descriptor table
-  localparam int QUEUE_ENTRIES = 256;
-  localparam int WINDOWS = 32;              // per host
   localparam int DATA_W = 512;
   localparam int CHUNK_W = 16;              // chunk index within a descriptor
 
   // TAG
-  localparam int TAG_W = 10;
   localparam int TAG_SLOT_LO = 0;           // [4:0]
   localparam int TAG_CHANNEL_LO = 5;        // [6:5]
   localparam int TAG_GEN = 7;
@@ -46,10 +37,7 @@ package crd_pkg;
   localparam logic [1:0] RING_CMD_WRITE = 2'b10;
   localparam logic [1:0] RING_CMD_RESPONSE = 2'b11;
   localparam int RING_ADDR_LO = 0;          // [15:0]
-  localparam int RING_ERROR = 26;
   localparam int RING_NODE_LO = 27;         // [29:27]
   localparam int RING_CMD_LO = 30;          // [31:30]
-
-  // verilator lint_on UNUSEDPARAM
 
 endpackage
