@@ -10,7 +10,9 @@ A chunk is 256 B of the buffer, sent as four 64 B beats. We follow one chunk thr
 
 #. The request generator pops a descriptor and translates it once for each host through the window table. The four translated destination bases wait in a 16-entry in-flight descriptor table until the descriptor's last write has left. For chunk ``n`` it picks channel ``n mod 4`` and a free slot there, sends the channel an allocation (slot, descriptor entry, chunk index) and queues one 256 B read for every host. Host ``h`` has its reads held back by ``4h`` cycles, so hosts of equal latency answer for four consecutive chunks, which sit in four different channels.
 #. Each west station takes completion beats into a two-entry skid buffer with a registered ready, so it takes one beat in every cycle. It checks the header and the epoch and places each beat by its own completion alone.
-#. The station hands its beats to the crossbar slice of its own channel. The slice keeps beats for that channel and passes the rest north or south on two lanes in each direction, on lane ``host[0]``. Every lane input is a two-entry skid buffer, so a hop costs one cycle and never halves the rate.
+#. The station hands its beats to the crossbar slice of its own channel. The slice keeps beats for that channel and passes the rest north or south on two lanes in each direction, on lane ``host[0]``. Every lane input is a two-entry skid buffer, so a hop costs one cycle and never halves the rate. Beside each of the five inputs a three-beat hold queue takes beats bound for the channel itself off the lane at once, so through traffic passes them while they wait for the accumulator.
+
+We added the hold queues after the first simulation of the whole design (review finding 26). Station ``h`` reaches channel ``c`` after ``1 + |h - c|`` cycles, so no request stagger lets the four hosts' four-beat bursts land back to back at every channel, and each overlap cost a west port a cycle for good (51.8 GB/s). With three-beat queues the workload reaches 67.2 GB/s. Two beats were not enough with equal host latencies (63.3 GB/s). The queues cost about 8,300 registers a channel, 40% of its area, and the outline grew with them.
 #. The accumulator adds the beat into entry ``{slot, beat}``. Its 128 entries of 576 bits sit in nine 1R1W 128x64 SRAMs, eight for the data words and one for their eight check bytes. The first arrival at an entry is written without a read.
 #. The chunk table holds a landing bit for every host and beat, and for every slot the landing count, generation, closed and poison flags, descriptor entry and chunk index. A chunk is closed after the W stage of its sixteenth landing.
 #. The egress read takes a closed chunk's four beats into a four-beat egress buffer, in cycles without an accumulator read, corrects them and sends them east with their descriptor entry, chunk index and poison flag. A closed chunk that has waited ``EGRESS_WAIT`` cycles takes the read port ahead of updates. The slot is released when its fourth beat has left the channel.
