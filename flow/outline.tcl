@@ -1,10 +1,10 @@
 # DIE
 # The outline is W x 1.5W, and its core holds all cells and SRAMs of both levels at 63% flat utilization.
-# From synthesis, 4 x 11,837 um2 per channel plus 13,192 um2 at the top is 60,539 um2, so the core needs
-# 96,094 um2 and W comes to 254.2 um. The height is a whole number of rows (0.27 um) and the width a whole
-# number of sites (0.054 um).
-set die_width 254.178
-set die_height 381.240
+# From synthesis, 4 x 16,562 um2 per channel (with the crossbar hold queues) plus 13,192 um2 at the top is
+# 79,441 um2, so the core needs 126,097 um2 and W comes to 289.9 um. The height is a whole number of rows
+# (0.27 um) and the width a whole number of sites (0.054 um).
+set die_width 289.980
+set die_height 434.970
 
 # STRIPS, BANDS AND GAPS
 # The strips are sized from the top's own registers: the request generator, the merge chain and the east

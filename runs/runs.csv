@@ -12,3 +12,5 @@ r08,crd_channel,RTL trial,detailed placement,0.0,0.0,18.2,not routed,not routed,
 r08,jamun_crd,RTL trial,detailed placement,0.0,0.0,22.8,not routed,not routed,90161
 r09,crd_channel,RTL,detailed placement,0.0,0.0,18.5,not routed,not routed,14268
 r09,jamun_crd,RTL,detailed placement,-34.5,-34.5,25.8,not routed,not routed,89998
+r11,crd_channel,RTL with hold queues,detailed placement,-46.6,-46.6,18.4,not routed,not routed,20681
+r11,jamun_crd,RTL with hold queues,detailed placement,-11.6,-12.2,,not routed,not routed,114985
