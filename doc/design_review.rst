@@ -175,3 +175,13 @@ The sustained workload showed a fault of the architecture, so the change that an
      - serious
      - A holding queue beside each crossbar input takes a beat bound for the local channel off the lane at once, so through traffic passes it while it waits for the accumulator. A behavioural model of three-beat queues reached 67.2 GB/s with the real workload and with equal host latencies.
      - testbench run ``test=workload`` (``FIGURE host_gbps``)
+   * - 27
+     - The hold queues raised the channel to 16,562 um2 in synthesis while the outline still came from 11,837, so the channel would run at about 114% once placed and the flat figure at 82%.
+     - serious
+     - The outline is derived again from the synthesized areas: 290.0 x 435.0 um at 63% flat.
+     - run r11 (both levels placed, floorplan check at 63.4%)
+   * - 28
+     - The channel now synthesizes to about 100,000 cells, within 10% of what the sign-off command handles at one level on this machine, while the cell ceiling of the limits (124,000) lies above that.
+     - minor
+     - None in the design. The queues are not to grow further, and the ceiling is the specification's to set.
+     - synthesis cell count in each run record
