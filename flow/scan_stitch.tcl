@@ -102,10 +102,11 @@ proc place_of {inst} {
 }
 
 proc serpentine {insts row} {
+  global dbu
   set keyed {}
   foreach inst $insts {
     lassign [place_of $inst] x y
-    set band [expr {int(-$y / $row)}]
+    set band [expr {int(-$y / ($row * $dbu))}]
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }
