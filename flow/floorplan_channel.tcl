@@ -14,9 +14,12 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
 source $platform/openRoad/make_tracks.tcl
 
 # ACCUMULATOR BANKS
-# One row across the middle of the channel, all facing west, so the lanes pass over them on M5 and the
-# read data of each bank has its own corrector beside it. The last bank holds the check bytes that every
-# word's corrector reads, so it goes in the middle of the row.
+# The beat's data path is cut into nine bit slices across the channel, one bank in each, so that a data bit
+# runs north to south from its lane pins through the crossbar and the adder to its own bank. Data banks 0 to
+# 3 fill the western slices and 4 to 7 the eastern ones. The check bank, which every word's corrector
+# reads, takes the middle slice, together with the headers and the control pins. Banks face west, with
+# their west edge on both the site grid and the M5 track grid (0.108 um plus a multiple of 0.432 um). A bank
+# half an M5 pitch off that grid left 500 end-of-line faults at its 24 nm wide M4 pins.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set banks {}
@@ -30,61 +33,69 @@ if {[llength $banks] != 9} {
 }
 set banks [lsort -dictionary $banks]
 set check_bank [lindex $banks end]
-set banks [linsert [lrange $banks 0 end-1] [expr {([llength $banks] - 1) / 2}] $check_bank]
+set banks [linsert [lrange $banks 0 end-1] 4 $check_bank]
 
 set master [[$block findInst $check_bank] getMaster]
 set bank_width [expr {[$master getWidth] / double($dbu)}]
 set bank_height [expr {[$master getHeight] / double($dbu)}]
-set row_width [expr {[llength $banks] * $bank_width + ([llength $banks] - 1) * $sram_gap}]
-set x [expr {$core_margin + round(($width - $row_width) / 2 / 0.054) * 0.054}]
+set slice_width [expr {($width - 2 * $pin_corner_keepout) / 9.0}]
 set y [expr {round(($height - $bank_height) / 2 / 0.048) * 0.048}]
+set slice 0
 foreach name $banks {
+  set centre [expr {$pin_corner_keepout + ($slice + 0.5) * $slice_width + $sram_pin_keepout / 2}]
+  set x [expr {0.108 + round(($centre - $bank_width / 2 - 0.108) / 0.432) * 0.432}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
-  set x [expr {$x + $bank_width + $sram_gap}]
+  incr slice
 }
 
-# PINS
-# North and south share their slots, so each lane bit and each ring bit leaves the channel at the same x
-# as it enters the next one, and the top's hop across the gap is straight.
-set north_groups {
-  {dn_in0_valid dn_in0_ready dn_in0_beat*}
-  {dn_in1_valid dn_in1_ready dn_in1_beat*}
-  {ring_in_valid ring_in_data*}
-  {up_out0_valid up_out0_ready up_out0_beat*}
-  {up_out1_valid up_out1_ready up_out1_beat*}
-}
-set south_groups {
-  {dn_out0_valid dn_out0_ready dn_out0_beat*}
-  {dn_out1_valid dn_out1_ready dn_out1_beat*}
-  {ring_out_valid ring_out_data*}
-  {up_in0_valid up_in0_ready up_in0_beat*}
-  {up_in1_valid up_in1_ready up_in1_beat*}
-}
-set north_only [ports_in_order {channel_id* core_rst_n ring_rst_n scan_en scan_in* scan_out*}]
-set clocks [ports_in_order {clk_core clk_ring}]
+# NORTH AND SOUTH PINS
+# Bit k of every lane sits beside bit k of the others, in the slice of the bank that holds it, so the
+# crossbar's selects and the adder's operands meet without crossing the channel. North and south share
+# their slots, so each lane bit and each ring bit leaves the channel at the same x as it enters the next
+# one, and the top's hop across the gap is straight.
+set lanes_north {dn_in0 dn_in1 up_out0 up_out1}
+set south_partner {dn_in0 dn_out0 dn_in1 dn_out1 up_out0 up_in0 up_out1 up_in1 ring_in ring_out}
+set data_width 512
+set word_width 64
 
-set north {}
-set south {}
-foreach north_group $north_groups south_group $south_groups {
-  set north_names [ports_in_order $north_group]
-  set south_names [ports_in_order $south_group]
-  if {[llength $north_names] != [llength $south_names]} {
-    error "pin groups $north_group and $south_group differ in width"
+set middle_north {}
+foreach lane $lanes_north {
+  lappend middle_north ${lane}_valid ${lane}_ready
+  foreach name [ports_in_order ${lane}_beat*] {
+    if {[regexp {\[([0-9]+)\]$} $name -> bit] && $bit >= $data_width} {
+      lappend middle_north $name
+    }
   }
-  lappend north {*}$north_names
-  lappend south {*}$south_names
 }
+lappend middle_north {*}[ports_in_order {ring_in_valid ring_in_data*}]
+lappend middle_north {*}[ports_in_order {channel_id* core_rst_n ring_rst_n scan_en scan_in* scan_out* clk_core clk_ring}]
 
-# The clocks and the other north-only pins sit in the middle of the north edge, between the ring and the
-# up lanes, with no partner on the south edge.
-set ring_end [expr {[llength [ports_in_order [lindex $north_groups 0]]] + [llength [ports_in_order [lindex $north_groups 1]]] + [llength [ports_in_order [lindex $north_groups 2]]]}]
-set north_all [concat [lrange $north 0 $ring_end-1] $north_only $clocks [lrange $north $ring_end end]]
-set slots [edge_slots [llength $north_all] $pin_corner_keepout [expr {$width - $pin_corner_keepout}] $pin_layers_vertical]
-place_on_slots $north_all $slots north $width $height
-
-set paired_slots [concat [lrange $slots 0 $ring_end-1] [lrange $slots [expr {$ring_end + [llength $north_only] + [llength $clocks]}] end]]
-place_on_slots $south $paired_slots south $width $height
+set south {}
+set south_slots {}
+for {set slice 0} {$slice < 9} {incr slice} {
+  if {$slice == 4} {
+    set names $middle_north
+  } else {
+    set word [expr {$slice < 4 ? $slice : $slice - 1}]
+    set names {}
+    for {set bit [expr {$word * $word_width}]} {$bit < ($word + 1) * $word_width} {incr bit} {
+      foreach lane $lanes_north {
+        lappend names "${lane}_beat\[$bit\]"
+      }
+    }
+  }
+  set from [expr {$pin_corner_keepout + $slice * $slice_width}]
+  set slots [edge_slots [llength $names] $from [expr {$from + $slice_width}] $pin_layers_vertical]
+  place_on_slots $names $slots north $width $height
+  foreach name $names slot $slots {
+    if {[regexp {^([a-z]+_[a-z]+[0-9]?)_(.*)$} $name -> prefix rest] && [dict exists $south_partner $prefix]} {
+      lappend south "[dict get $south_partner $prefix]_$rest"
+      lappend south_slots $slot
+    }
+  }
+}
+place_on_slots $south $south_slots south $width $height
 
 set west [ports_in_order {st_valid st_ready st_beat*}]
 set slots [edge_slots [llength $west] [expr {$height - $pin_corner_keepout}] $pin_corner_keepout $pin_layers_horizontal]
