@@ -26,7 +26,8 @@ proc instances_of {master_name} {
 
 # REQUEST GENERATOR SRAMS
 # Stacked against the east edge in the northern part of the strip, pins facing west into the strip: the
-# descriptor queue first, then the window table, which sits nearest the read request pins below.
+# descriptor queue first, then the window table, which sits nearest the read request pins below. Each west
+# edge is on the site and M5 track grids, as in the channel.
 set srams [concat [instances_of fakeram_256x64] [instances_of fakeram7_128x64]]
 set sram_x_right [expr {$die_width - $core_margin}]
 set y [expr {$die_height - $band}]
@@ -35,7 +36,7 @@ foreach name $srams {
   set master [[$block findInst $name] getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
-  set x [expr {$core_margin + floor(($sram_x_right - $width - $core_margin) / 0.054) * 0.054}]
+  set x [expr {0.108 + floor(($sram_x_right - $width - 0.108) / 0.432) * 0.432}]
   set y [expr {floor(($y - $height) / 0.048) * 0.048}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
@@ -97,6 +98,19 @@ foreach port [get_ports *] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
     error "port [get_full_name $port] has no place on any edge"
   }
+}
+
+# GAPS
+# The gaps between channels carry the straight lane hops on M3 and M5. Logic placed there pulls its wires
+# sideways over the channels, where the top has no horizontal track below M8, so the placer keeps out of the
+# gaps. Soft blockages still let repair put repeaters there, for the few nets that cross the die.
+set channel_width_um [expr {[[[$block findInst [lindex $channels 0]] getMaster] getWidth] / double($dbu)}]
+for {set index 1} {$index < 4} {incr index} {
+  set y_low [expr {[lindex $channel_y $index] + $channel_height}]
+  set y_high [lindex $channel_y [expr {$index - 1}]]
+  set blockage [odb::dbBlockage_create $block [expr {round($channel_x * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round(($channel_x + $channel_width_um) * $dbu)}] [expr {round($y_high * $dbu)}]]
+  $blockage setSoft
 }
 
 # TAPS

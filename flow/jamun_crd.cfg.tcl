@@ -30,7 +30,7 @@ set grid_m9 {-width 1.6 -spacing 5.9 -pitch 15.0 -offset 2.5}
 # PLACEMENT
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.55                ;# the strips run at about 40%; spread them to leave room for wires
+set place_density 0.80                ;# the strips hold about 70% of their area in cells and SRAMs; lower targets spill logic across the channels
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
 
 # SCAN
