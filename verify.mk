@@ -52,3 +52,18 @@ early-channel: $(CHANNEL)/placed.def
 
 early-top: $(TOP)/placed.def views-channel
 	signoff run signoff/jamun_crd.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES)
+
+# SCAN SHIFT
+# Each level's netlist is copied with its chain record and shifted through every chain.
+.PHONY: check-scan-channel check-scan-top
+
+check-scan-channel: $(CHANNEL)/placed.v
+	$(PYTHON) scripts/scan_prepare.py --level crd_channel --netlist $< --chains $(<D)/scan_chains.txt \
+	  --platform $(PLATFORM_DIR) --out $(BUILD_DIR)/scan/crd_channel
+	$(call simulate_scan,$(BUILD_DIR)/scan/crd_channel)
+
+check-scan-top: $(TOP)/placed.v $(CHANNEL)/placed.v
+	$(PYTHON) scripts/scan_prepare.py --level jamun_crd --netlist $< --chains $(<D)/scan_chains.txt \
+	  --channel-netlist $(word 2,$^) --channel-chains $(dir $(word 2,$^))scan_chains.txt \
+	  --platform $(PLATFORM_DIR) --out $(BUILD_DIR)/scan/jamun_crd
+	$(call simulate_scan,$(BUILD_DIR)/scan/jamun_crd)
