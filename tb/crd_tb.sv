@@ -594,6 +594,20 @@ module crd_tb;
           fail($sformatf("worst latency %0d cycles is over the bound of %0d", latency_worst,
                          LATENCY_BOUND));
         end
+
+        // The channels are copies, and every lane hop and merge point costs one cycle, so
+        // the latency less those cycles must be the same for every chunk.
+        begin
+          int reference = -1;
+          foreach (latency_base[read]) begin
+            if (reference < 0) begin
+              reference = read;
+            end else if (latency_base[read] != latency_base[reference]) begin
+              fail($sformatf("read record %0d has %0d cycles of latency beyond its hops and merge points, read record %0d has %0d",
+                             read, latency_base[read], reference, latency_base[reference]));
+            end
+          end
+        end
       end
     end
 

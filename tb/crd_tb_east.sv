@@ -124,6 +124,12 @@ module crd_tb_east (
     if (expect_seen.exists(record * 4 + host)) begin
       fail($sformatf("host %0d write to %h was taken twice", host, address));
     end
+    // A core reset loses every beat behind the east ports, so no write of an
+    // earlier descriptor may follow it, although its record is optional.
+    if (int'(desc_records[int'(expect_records[record][271:256])][215:208]) != core_resets) begin
+      fail($sformatf("host %0d write to %h belongs to descriptor %0d, pushed before the last core reset",
+                     host, address, expect_records[record][271:256]));
+    end
     expect_seen[record * 4 + host] = 1;
     if (expect_records[record][296] != poisoned) begin
       fail($sformatf("host %0d write to %h has EP %0d, expected %0d (descriptor %0d chunk %0d beat %0d)",
@@ -170,12 +176,19 @@ module crd_tb_east (
         fail($sformatf("descriptor %0d chunk %0d was written before all sixteen landings were seen",
                        descriptor, expect_records[record][287:272]));
       end else begin
+        int channel;
+        int hops;
+        channel = int'(read_records[read][295:288]);
+        hops = last_landing_host[read] - channel;
+        hops = hops < 0 ? -hops : hops;
+        latency_base[read] = int'(cycle - last_landing[read]) - hops - (CHANNELS - 1 - channel);
         latency_chunks++;
         if (cycle - last_landing[read] > latency_worst) begin
           latency_worst = int'(cycle - last_landing[read]);
         end
-        note($sformatf("latency descriptor %0d chunk %0d: %0d cycles", descriptor,
-                 expect_records[record][287:272], cycle - last_landing[read]));
+        note($sformatf("latency descriptor %0d chunk %0d: %0d cycles, closed by host %0d in channel %0d",
+                 descriptor, expect_records[record][287:272], cycle - last_landing[read],
+                 last_landing_host[read], channel));
       end
     end
   endfunction

@@ -237,6 +237,7 @@ module crd_tb_host #(
         landing_count[current.read] = landing_count.exists(current.read)
                                       ? landing_count[current.read] + 1 : 1;
         last_landing[current.read] = cycle;
+        last_landing_host[current.read] = HOST;
         if (landing_count[current.read] == 16 && unsuccessful_read.exists(current.read)) begin
           slot_free_after[int'(tag[6:0])] = cycle + 256 * longint'(cpl_timeout);
         end

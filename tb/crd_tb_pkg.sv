@@ -77,6 +77,7 @@ package crd_tb_pkg;
   int         landed [int];                 // read * 4 + host: positions landed
   int         landing_count [int];
   longint     last_landing [int];
+  int         last_landing_host [int];
   bit         unsuccessful_read [int];
   longint     slot_free_after [int];        // channel * 32 + slot
   bit         host_mid [HOSTS];             // a completion is part sent
@@ -100,6 +101,7 @@ package crd_tb_pkg;
   bit     measure_latency;
   int     latency_worst = -1;
   int     latency_chunks;
+  int     latency_base [int];               // read: latency less its lane hops and merge points
   longint window_start_cycle = -1;
   longint window_end_cycle = -1;
   int     window_west [2][HOSTS];

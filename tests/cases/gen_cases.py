@@ -60,7 +60,7 @@ def fp32(value):
 
 def lane_scenario(rng):
     """Four host values for one lane, chosen so that the order of the sum often matters."""
-    choice = rng.integers(0, 10)
+    choice = rng.integers(0, 11)
     big = fp32(2.0 ** 24)
     if choice == 0:
         values = [big, big | 1 << 31, fp32(1.0), fp32(1.0)]
@@ -86,6 +86,9 @@ def lane_scenario(rng):
     elif choice == 8:
         x = fp32(rng.normal() * 1000)
         values = [x, x ^ 1 << 31, m.NEGATIVE_ZERO, m.NEGATIVE_ZERO]
+    elif choice == 9:
+        values = [0x7F800000 | int(rng.integers(0, 2)) << 31, fp32(rng.normal()),
+                  fp32(rng.normal()), fp32(rng.normal())]
     else:
         exponents = rng.integers(90, 160, size=4)
         values = [int(e) << 23 | int(rng.integers(0, 1 << 23)) | int(rng.integers(0, 2)) << 31
@@ -485,6 +488,34 @@ def case_errors():
     case.start()
     case.standard_windows((SOURCE_WINDOW, DESTINATION_WINDOW))
     case.write(m.NODE_TOP, m.REG_CTRL, 1)
+
+    # COOLING OF EVERY SLOT
+    # Every chunk of the first batch holds a slot until all 128 are taken and has one
+    # unsuccessful completion, so every slot cools. The unsuccessful completions go first,
+    # so each west port's first completion after reset is one of them. The data follow in
+    # reverse chunk order, so a slot that is released early is the lowest free one in its
+    # channel and the second batch, which waits for slots, takes it inside its quarantine.
+    slots = m.CHANNELS * m.SLOTS
+    cooled = case.push(virtual(SOURCE_WINDOW, 8 << 16), virtual(DESTINATION_WINDOW, 8 << 16), slots)
+    for chunk in range(slots):
+        for host in range(m.HOSTS):
+            if host == chunk % m.HOSTS:
+                status = m.STATUS_UR if chunk % 8 < 4 else m.STATUS_CA
+                plan(cooled, chunk, host, [m.unsuccessful_completion(256, status, delay=0, gate=7)])
+            else:
+                start = m.SLOTS + m.BEATS * (slots - 1 - chunk)
+                plan(cooled, chunk, host, [m.data_completion(0, 4, delay=0, gate=7, start=start)])
+    case.wait_read(cooled, slots - 1)
+    reused = case.push(virtual(SOURCE_WINDOW, 9 << 16), virtual(DESTINATION_WINDOW, 9 << 16), slots)
+    for chunk in range(slots):
+        for host in range(m.HOSTS):
+            plan(reused, chunk, host, [m.data_completion(0, 4, delay=0, gate=8)])
+    case.release(7)
+    case.wait_read(reused, slots - 1)
+    case.release(8)
+    case.poll_done(2)
+    done = 2
+
     first = case.push(virtual(SOURCE_WINDOW, 0), virtual(DESTINATION_WINDOW, 0), 24)
 
     # POISONED AND UNSUCCESSFUL
@@ -533,7 +564,7 @@ def case_errors():
     case.release(2)
     case.wait_sent(first, 16)
     case.release(6)
-    case.poll_done(1)
+    case.poll_done(done + 1)
 
     # ECC THROUGH THE RING
     injections = [(3, 5, 17, True), (1, 0, 7, False), (0, 7, 63, True)]
@@ -546,7 +577,7 @@ def case_errors():
         case.wait(100)
         channel = case.arm_ecc(record, 0, beat, word, bit, double)
         case.release(gate)
-        case.poll_done(2 + number)
+        case.poll_done(done + 2 + number)
         case.read(channel + 1, m.REG_ECC_INJECT)
 
     case.final_counters()
@@ -734,7 +765,8 @@ def case_distance():
     # The first host lands every beat, and a single-bit error is armed on the next write of
     # one entry. The next update reads the corrupted word and counts one correction, and the
     # last follows it at distance 2, 3 or 4 and must take the forward without counting again.
-    stale_chunks = 12
+    # Each group of four chunks, one in every channel, corrupts the next word.
+    stale_chunks = m.CHANNELS * 8
     values = weighted_values(case.rng, (m.HOSTS, m.BEATS * stale_chunks, m.VALUES))
     stale = case.push(virtual(SOURCE_WINDOW, 1 << 16), virtual(DESTINATION_WINDOW, 1 << 16),
                       stale_chunks, values)
@@ -742,7 +774,7 @@ def case_distance():
         channel = case.engine.read_of(stale, chunk).channel
         order = [(channel + chunk + step) % m.HOSTS for step in range(m.HOSTS)]
         target = chunk % m.BEATS
-        distance = 2 + chunk // m.CHANNELS
+        distance = 2 + (chunk // m.CHANNELS) % 3
         starts = [arrival_starts(order[1:], (8, distance if beat == target else 8), channel, True)
                   for beat in range(m.BEATS)]
         first_gate, rest_gate = 2 * chunk + 101, 2 * chunk + 102
@@ -753,7 +785,7 @@ def case_distance():
         case.release(2 * chunk + 101)
         case.wait_sent(stale, chunk)
         case.wait(40)
-        case.arm_ecc(stale, chunk, chunk % m.BEATS, chunk % 8, (7 * chunk) % 64, False)
+        case.arm_ecc(stale, chunk, chunk % m.BEATS, chunk // m.CHANNELS, (7 * chunk) % 64, False)
         case.release(2 * chunk + 102)
         case.wait_writes(m.BEATS * (chunks + chunk + 1))
     case.poll_done(2)
@@ -779,8 +811,11 @@ def case_ring():
         case.read(node, m.REG_ID)
     case.read(5, m.REG_ID)
     case.write(7, m.REG_CTRL, 1)
+    # A window access answers without error right after an undefined address did not.
     case.read(m.NODE_TOP, 0x03)
+    case.write(m.NODE_TOP, m.REG_WIN_READ, 1 << 5 | 30)
     case.read(m.NODE_TOP, 0x19)
+    case.write(m.NODE_TOP, m.REG_WIN_WRITE, 1 << 5 | 30)
     case.read(3, 0x07)
     case.write(m.NODE_TOP, m.REG_ID, 0x12345678)
     case.read(m.NODE_TOP, m.REG_ID)
@@ -816,6 +851,9 @@ def case_resets():
     case = Case("resets", 18)
     case.hosts = [(100, 400, 0, 0, 0)] * m.HOSTS
     case.deliver_stale = True
+    # Host 0 holds wr_ready low from its 64th write, so the egress chain is full of
+    # beats when the first reset comes, and none of them may leave after it.
+    case.stalls = [(0, 64, 200)]
     case.data_source = case.exact_source
     cpl_timeout = 4        # 1024 cycles, longer than any host latency here
 
