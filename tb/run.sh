@@ -11,10 +11,13 @@ mkdir -p "$build"
 design="-f $root/rtl/files.f $(ls "$root"/models/*.sv)"
 bench="$root/tb/crd_tb_pkg.sv $root/tb/crd_tb_host.sv $root/tb/crd_tb_east.sv $root/tb/crd_tb_ring.sv $root/tb/crd_tb.sv"
 
+# The egress monitor looks inside the design, so the sign-off bench leaves it out.
+monitor="$root/tb/crd_tb_egress_stats.sv"
+
 # BUILD
 cd "$root"
 if ! verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --top-module crd_tb \
-    -Mdir "$build/obj" $design $bench > "$build/build.log" 2>&1; then
+    -Mdir "$build/obj" $design $bench $monitor > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -40
   exit 1
 fi
