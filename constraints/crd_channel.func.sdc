@@ -58,7 +58,10 @@ set_output_delay {*}$core_clock -max 480 $east_outputs
 set_output_delay {*}$core_clock -min 0 $east_outputs
 
 # Identity, resets and test, north edge
-set north_inputs [get_ports {channel_id[*] core_rst_n scan_in[*]}]
+# The channel's identity comes from tie cells at the top and never changes, so it arrives at time zero.
+set_input_delay {*}$core_clock -max 0 [get_ports {channel_id[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {channel_id[*]}]
+set north_inputs [get_ports {core_rst_n scan_in[*]}]
 set_input_delay {*}$core_clock -max 480 $north_inputs
 set_input_delay {*}$core_clock -min 0 $north_inputs
 set_output_delay {*}$core_clock -max 480 [get_ports {scan_out[*]}]

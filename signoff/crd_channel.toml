@@ -27,6 +27,13 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # PORT BUDGETS
 # The channel's budgets are its own, derived from the top's floorplan: every neighbour is a short hop across
 # a gap or into a strip, so each side of a registered port gets half the period.
+# The identity straps are tied at the top.
+[[timing.port]]
+name = "channel_id*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
