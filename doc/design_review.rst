@@ -26,7 +26,7 @@ First review
      - With equal host latency every channel has its free read cycles in the same phase, so egress beats of all four channels meet the merge chain together and about one read per period must steal an update cycle (63 instead of 67 GB/s).
      - serious
      - Four-beat egress buffer per channel and a request order staggered by channel.
-     - testbench run ``test=workload`` (``FIGURE host_gbps``); run record of egress buffer occupancy and read-port use (open)
+     - testbench run ``test=workload`` (``FIGURE host_gbps``); run r12, egress buffer occupancy and read-port use (``+test=workload +egress_stats``)
    * - 3
      - A popped descriptor's queue entry can be rewritten long before its chunks close, and translating again at the east ports needs a window read every cycle.
      - serious

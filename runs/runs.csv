@@ -14,5 +14,6 @@ r09,crd_channel,RTL,detailed placement,0.0,0.0,18.5,not routed,not routed,14268
 r09,jamun_crd,RTL,detailed placement,-34.5,-34.5,25.8,not routed,not routed,89998
 r11,crd_channel,RTL with hold queues,detailed placement,-46.6,-46.6,18.4,not routed,not routed,20681
 r11,jamun_crd,RTL with hold queues,detailed placement,-11.6,-12.2,,not routed,not routed,114985
+r12,jamun_crd,RTL with hold queues,"RTL simulation, workload with egress monitor",,,,not routed,not routed,
 r13,crd_channel,RTL with hold queues,global route (probe),0.0,0.0,,0 edges (1109 mm),not routed,19172
 r14,jamun_crd,RTL with hold queues,global route (probe),-38.4,-48.9,,0 edges (1336 mm),not routed,111393
