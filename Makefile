@@ -19,8 +19,9 @@ STAMP := $(PYTHON) scripts/stamp.py
 
 include tools/tools.mk
 include verify.mk
+include signoff.mk
 
-.PHONY: all synth-channel place-channel views-channel synth-top place-top images check-floorplan ir-estimate clean FORCE
+.PHONY: all synth-channel place-channel views-channel route-channel synth-top place-top route-top images check-floorplan ir-estimate clean FORCE
 all: place-top images check-floorplan
 
 synth-channel: $(CHANNEL)/synth.v
@@ -77,16 +78,18 @@ $(CHANNEL)/placed.odb: $(CHANNEL)/placed.hash
 $(CHANNEL)/placed.def $(CHANNEL)/placed.v: $(CHANNEL)/placed.odb
 
 # CHANNEL: VIEWS FOR THE TOP
-# One session a corner; the layout view comes with the slow one.
-$(CHANNEL)/views.hash: $(CHANNEL)/placed.odb FORCE
+# One session a corner; the layout view comes with the slow one. The views come from the routed channel;
+# CHANNEL_VIEW_STAGE=placed lets a trial top start before the channel is routed.
+CHANNEL_VIEW_STAGE ?= routed
+$(CHANNEL)/views.hash: $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) --text "$(PNR_VERSION)"
 $(CHANNEL)/views/crd_channel.slow.lib: $(CHANNEL)/views.hash
-	$(call pnr_view,crd_channel,$(CHANNEL),SS)
+	$(call pnr_view,crd_channel,$(CHANNEL),SS,$(CHANNEL_VIEW_STAGE))
 $(CHANNEL)/views/crd_channel.lef: $(CHANNEL)/views/crd_channel.slow.lib
 $(CHANNEL)/views/crd_channel.fast.lib: $(CHANNEL)/views.hash
-	$(call pnr_view,crd_channel,$(CHANNEL),FF)
+	$(call pnr_view,crd_channel,$(CHANNEL),FF,$(CHANNEL_VIEW_STAGE))
 $(CHANNEL)/views/crd_channel.typical.lib: $(CHANNEL)/views.hash
-	$(call pnr_view,crd_channel,$(CHANNEL),TT)
+	$(call pnr_view,crd_channel,$(CHANNEL),TT,$(CHANNEL_VIEW_STAGE))
 
 # TOP: SYNTHESIS
 # The channel is a black box here; the top reads the hardened channel's views from its floorplan on.
@@ -131,6 +134,42 @@ $(TOP)/placed.hash: $(TOP)/stitched.odb FORCE
 $(TOP)/placed.odb: $(TOP)/placed.hash
 	$(call pnr_stage,jamun_crd,$(TOP),place_detail)
 $(TOP)/placed.def $(TOP)/placed.v: $(TOP)/placed.odb
+
+# CLOCK TREE, ROUTING AND LAYOUT, BOTH LEVELS
+# $(call layout_stages,LEVEL,RESULTS_DIR,EXTRA_INPUTS,EXTRA_GDS)
+KLAYOUT_PYTHON ?= /opt/eda/bin/python
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define layout_stages
+$(2)/cts.hash: $(2)/placed.odb FORCE
+	@$$(STAMP) $$@ $$< $(3) flow/cts.tcl flow/scenes.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc --text "$$(PNR_VERSION)"
+$(2)/cts.odb: $(2)/cts.hash
+	$$(call pnr_stage,$(1),$(2),cts)
+
+$(2)/groute.hash: $(2)/cts.odb FORCE
+	@$$(STAMP) $$@ $$< $(3) flow/route_global.tcl flow/scenes.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc --text "$$(PNR_VERSION)"
+$(2)/groute.odb: $(2)/groute.hash
+	$$(call pnr_stage,$(1),$(2),route_global)
+
+$(2)/routed.hash: $(2)/groute.odb FORCE
+	@$$(STAMP) $$@ $$< flow/route_detail.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl --text "$$(PNR_VERSION)"
+$(2)/routed.odb: $(2)/routed.hash
+	$$(call pnr_stage,$(1),$(2),route_detail)
+$(2)/final.def $(2)/final.v: $(2)/routed.odb
+
+$(2)/final.gds: $(2)/final.def scripts/def2gds.py $(4)
+	$$(KLAYOUT_PYTHON) scripts/def2gds.py --def $(2)/final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $$(foreach lef,$$(KIT_LEFS) $$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $$(PLATFORM_DIR)/lef/fakeram_256x64.lef $$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(5),--lef $$(lef)) \
+	  $$(foreach gds,$$(KIT_GDS) $(4),--gds $$(gds)) --allow-empty 'fake*' --out $$@ > $(2)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(2)/logs/gds.log; exit 1; }
+endef
+
+$(eval $(call layout_stages,crd_channel,$(CHANNEL),,,))
+$(eval $(call layout_stages,jamun_crd,$(TOP),$(CHANNEL_VIEWS) $(CHANNEL)/views/crd_channel.fast.lib,$(CHANNEL)/final.gds,$(CHANNEL)/views/crd_channel.lef))
+
+route-channel: $(CHANNEL)/final.gds
+route-top: $(TOP)/final.gds
 
 # PICTURES
 # Drawn by OpenROAD from the placed DEF, since the router draws none.

@@ -1,5 +1,6 @@
 source flow/setup.tcl
-read_db $results/placed.odb
+set stage $::env(STAGE)
+read_db $results/$stage.odb
 file mkdir $results/views
 
 # LAYOUT VIEW
@@ -14,14 +15,25 @@ if {$corner eq "SS"} {
 set source [open $sdc_file]
 set text [read $source]
 close $source
-set copy [open $results/views/$level.view.sdc w]
+set copy [open $results/views/$level.$corner_name.view.sdc w]
 foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell} $line]} {
     puts $copy $line
   }
 }
 close $copy
-read_sdc $results/views/$level.view.sdc
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
+read_sdc $results/views/$level.$corner_name.view.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed channel is extracted at this corner; a placed one has only estimates.
+if {$stage eq "routed"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner_name $results/views/$level.$corner_name.lib

@@ -35,3 +35,21 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFAS
 
 # SCAN
 set scan_chains 4
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew_target 40              ;# ps; the channels' own trees come on top
+set clock_latency_limit 650           ;# ps at the slow corner
+set clock_ring_delay_cell BUFx4_ASAP7_75t_L
+set clock_offset_cell BUFx4_ASAP7_75t_L   ;# delay on a scheduled SRAM clock pin
+
+# TIMING REPAIR
+# The HB delay cells are barred by the *xp* pattern above and freed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 10                    ;# ps
+
+# ROUTING
+set route_adjustment 0.20             ;# of every routing layer's tracks, kept back for pin access and repair
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_repair_rounds 3             ;# of ripping up and routing again the nets that the router left faulty
