@@ -18,9 +18,12 @@ module crd_rg_slots (
   logic [31:0] generation [4];
   logic [22:0] half_count;
   logic        tick;
-  logic [1:0]  next_channel;
-  logic [31:0] available;
-  logic [4:0]  choice;
+  logic        slot_tick;                 // tick again, beside the slots
+  logic [1:0]  following_channel;
+  logic [31:0] available_same;
+  logic [31:0] available_following;
+  logic [4:0]  choice_same;
+  logic [4:0]  choice_following;
 
   // HALF PERIOD TICK
   always_ff @(posedge clk) begin
@@ -36,17 +39,33 @@ module crd_rg_slots (
     end
   end
 
+  // The tick reaches all 128 slots from a register of its own, so that the counter can sit apart from them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_tick <= 1'b0;
+    end else begin
+      slot_tick <= tick;
+    end
+  end
+
   // CANDIDATE SLOT
   // The candidate is chosen a cycle ahead to keep the search off the path from the allocation decision to the host queues.
   // It cannot go stale, because only an allocation clears a bit and the next allocation is for another channel.
-  assign next_channel = alloc_fire ? query_channel + 2'd1 : query_channel;
-  assign available = free_map[next_channel];
+  // Both channels that the next query can name are searched, and the allocation only selects between the two
+  // results, because the search behind the allocation decision missed the clock at the top.
+  assign following_channel = query_channel + 2'd1;
+  assign available_same = free_map[query_channel];
+  assign available_following = free_map[following_channel];
 
   always_comb begin
-    choice = '0;
+    choice_same = '0;
+    choice_following = '0;
     for (int s = 31; s >= 0; s--) begin
-      if (available[s]) begin
-        choice = 5'(s);
+      if (available_same[s]) begin
+        choice_same = 5'(s);
+      end
+      if (available_following[s]) begin
+        choice_following = 5'(s);
       end
     end
   end
@@ -55,13 +74,14 @@ module crd_rg_slots (
     if (!rst_n) begin
       slot_ready <= 1'b0;
     end else begin
-      slot_ready <= |available;
+      slot_ready <= alloc_fire ? |available_following : |available_same;
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_choice <= choice;
-    slot_generation <= generation[next_channel][choice];
+    slot_choice <= alloc_fire ? choice_following : choice_same;
+    slot_generation <= alloc_fire ? generation[following_channel][choice_following]
+                                  : generation[query_channel][choice_same];
   end
 
   // PER SLOT STATE
@@ -83,7 +103,7 @@ module crd_rg_slots (
       assign alloc_hit = alloc_fire && (query_channel == 2'(c)) && (slot_choice == 5'(s));
       assign free_hit = free_valid[c] && (free_slot[5*c +: 5] == 5'(s));
       assign cooling = free_hit && (marked_bit || unsuccess_hit);
-      assign release_now = tick && (cool_ticks == 2'd1);
+      assign release_now = slot_tick && (cool_ticks == 2'd1);
 
       always_comb begin
         unsuccess_hit = 1'b0;
@@ -117,7 +137,7 @@ module crd_rg_slots (
           // A tick in the cycle of entry is not counted, which keeps the hold above two half periods.
           if (cooling) begin
             cool_ticks <= 2'd3;
-          end else if (tick && (cool_ticks != 2'd0)) begin
+          end else if (slot_tick && (cool_ticks != 2'd0)) begin
             cool_ticks <= cool_ticks - 2'd1;
           end
         end

@@ -85,9 +85,9 @@ module crd_rg_translate (
 
   logic         is_destination;
   logic [34:0]  offset;
-  logic [43:0]  range_end;
   logic [55:0]  translated;
-  logic         in_window;
+  logic         source_in_window;
+  logic         destination_in_window;
   logic         source_ok;
   logic         destination_ok;
   logic         finalize;
@@ -260,9 +260,11 @@ module crd_rg_translate (
   // RANGE AND BASE
   assign is_destination = window_step_q[0];
   assign offset = is_destination ? destination_va[42:8] : source_va[42:8];
-  assign range_end = is_destination ? destination_end : source_end;
   assign translated = window_base_q + 56'(offset);
-  assign in_window = window_enabled_q && (range_end <= {1'b0, window_length_q});
+
+  // Both ends are compared with the window at once, because a compare behind the step select missed the clock.
+  assign source_in_window = window_enabled_q && (source_end <= {1'b0, window_length_q});
+  assign destination_in_window = window_enabled_q && (destination_end <= {1'b0, window_length_q});
 
   assign base_write = window_valid_q && is_destination;
   assign base_entry = entry;
@@ -290,9 +292,9 @@ module crd_rg_translate (
         source_ok <= 1'b1;
         destination_ok <= 1'b1;
       end else if (window_valid_q && !is_destination) begin
-        source_ok <= source_ok && in_window;
+        source_ok <= source_ok && source_in_window;
       end else if (window_valid_q) begin
-        destination_ok <= destination_ok && in_window;
+        destination_ok <= destination_ok && destination_in_window;
       end
       finalize <= window_valid_q && (window_step_q == 3'd7);
     end
