@@ -479,6 +479,17 @@ def malformed_set():
     return [m.Completion(**{**good, **v}) for v in variants]
 
 
+def single_poison(position, gate):
+    """One host's data for a chunk with the beat at this position alone poisoned."""
+    pieces = []
+    if position > 0:
+        pieces.append(m.data_completion(0, position, delay=0, gate=gate))
+    pieces.append(m.data_completion(position, 1, delay=0, poisoned=True, gate=gate))
+    if position < m.BEATS - 1:
+        pieces.append(m.data_completion(position + 1, m.BEATS - 1 - position, delay=0, gate=gate))
+    return pieces
+
+
 def case_errors():
     case = Case("errors", 14)
     case.hosts = [(50, 200, 0, 0, 0)] * m.HOSTS
@@ -495,6 +506,8 @@ def case_errors():
     # so each west port's first completion after reset is one of them. The data follow in
     # reverse chunk order, so a slot that is released early is the lowest free one in its
     # channel and the second batch, which waits for slots, takes it inside its quarantine.
+    # The second batch also holds every slot at once, and one host poisons a single beat of
+    # each chunk, so a poisoned landing must mark its own beat and no other in every slot.
     slots = m.CHANNELS * m.SLOTS
     cooled = case.push(virtual(SOURCE_WINDOW, 8 << 16), virtual(DESTINATION_WINDOW, 8 << 16), slots)
     for chunk in range(slots):
@@ -509,7 +522,10 @@ def case_errors():
     reused = case.push(virtual(SOURCE_WINDOW, 9 << 16), virtual(DESTINATION_WINDOW, 9 << 16), slots)
     for chunk in range(slots):
         for host in range(m.HOSTS):
-            plan(reused, chunk, host, [m.data_completion(0, 4, delay=0, gate=8)])
+            if host == (chunk + 1) % m.HOSTS:
+                plan(reused, chunk, host, single_poison(chunk // m.CHANNELS % m.BEATS, gate=8))
+            else:
+                plan(reused, chunk, host, [m.data_completion(0, 4, delay=0, gate=8)])
     case.release(7)
     case.wait_read(reused, slots - 1)
     case.release(8)
@@ -579,6 +595,31 @@ def case_errors():
         case.release(gate)
         case.poll_done(done + 2 + number)
         case.read(channel + 1, m.REG_ECC_INJECT)
+
+    # SINGLE ERRORS ACROSS THE WORDS
+    # Every chunk's last host waits behind a gate of its own until a single-bit error has
+    # been armed on that host's landing of one beat, so the egress read must correct it.
+    # The other three hosts have landed everything before the first arm, so each gated
+    # completion goes out at its release, long before the next arm in its channel.
+    # Every bit position is flipped once, bit b in word b / 8. Two more flips take bit 31
+    # of word 2 and bit 10 of word 5, whose Hamming position 15 differs from that of
+    # bit 3 in one syndrome bit.
+    flips = [(bit // 8, bit) for bit in range(64)] + [(2, 31), (5, 10)]
+    sweep = case.push(virtual(SOURCE_WINDOW, 12 << 16), virtual(DESTINATION_WINDOW, 12 << 16),
+                      len(flips))
+    first_gate = 9
+    for chunk in range(len(flips)):
+        last = chunk % m.HOSTS
+        for host in range(m.HOSTS):
+            gate = first_gate + chunk if host == last else 0
+            plan(sweep, chunk, host, [m.data_completion(0, 4, delay=20, gate=gate)])
+    for chunk in range(len(flips)):
+        case.wait_sent(sweep, chunk)
+    case.wait(60)
+    for chunk, (word, bit) in enumerate(flips):
+        case.arm_ecc(sweep, chunk, chunk % m.BEATS, word, bit, False)
+        case.release(first_gate + chunk)
+    case.poll_done(done + 2 + len(injections))
 
     case.final_counters()
     case.end()
@@ -765,7 +806,9 @@ def case_distance():
     # The first host lands every beat, and a single-bit error is armed on the next write of
     # one entry. The next update reads the corrupted word and counts one correction, and the
     # last follows it at distance 2, 3 or 4 and must take the forward without counting again.
-    # Each group of four chunks, one in every channel, corrupts the next word.
+    # Each group of four chunks, one in every channel, corrupts the next word. Every fourth
+    # group arms a double error instead, which the next update's read must find, so the
+    # beat leaves poisoned.
     stale_chunks = m.CHANNELS * 8
     values = weighted_values(case.rng, (m.HOSTS, m.BEATS * stale_chunks, m.VALUES))
     stale = case.push(virtual(SOURCE_WINDOW, 1 << 16), virtual(DESTINATION_WINDOW, 1 << 16),
@@ -785,7 +828,8 @@ def case_distance():
         case.release(2 * chunk + 101)
         case.wait_sent(stale, chunk)
         case.wait(40)
-        case.arm_ecc(stale, chunk, chunk % m.BEATS, chunk // m.CHANNELS, (7 * chunk) % 64, False)
+        double = chunk // m.CHANNELS % 4 == 3
+        case.arm_ecc(stale, chunk, chunk % m.BEATS, chunk // m.CHANNELS, (7 * chunk) % 64, double)
         case.release(2 * chunk + 102)
         case.wait_writes(m.BEATS * (chunks + chunk + 1))
     case.poll_done(2)
@@ -799,8 +843,12 @@ def case_ring():
     case.hosts = [(100, 300, 0, 0, 0)] * m.HOSTS
     case.data_source = case.exact_source
 
+    # Every window starts 4 kB below a 16 MB boundary, so the reads and writes of the
+    # first descriptor carry into address bit 24.
     case.start()
-    case.standard_windows((SOURCE_WINDOW, DESTINATION_WINDOW))
+    for host in range(m.HOSTS):
+        for index in (SOURCE_WINDOW, DESTINATION_WINDOW):
+            case.set_window(host, index, case.random_base() + 16 * MB - 0x1000, 16 * MB)
     case.set_window(1, 30, case.random_base() | 0xA5, 0x12345600)
     for index in range(2):
         case.push(virtual(SOURCE_WINDOW, index << 16), virtual(DESTINATION_WINDOW, index << 16), 48)
