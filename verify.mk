@@ -57,13 +57,42 @@ early-top: $(TOP)/placed.def views-channel
 # Each level's netlist is copied with its chain record and shifted through every chain.
 .PHONY: check-scan-channel check-scan-top
 
-check-scan-channel: $(CHANNEL)/placed.v
+check-scan-channel: $(CHANNEL)/final.v
 	$(PYTHON) scripts/scan_prepare.py --level crd_channel --netlist $< --chains $(<D)/scan_chains.txt \
 	  --platform $(PLATFORM_DIR) --out $(BUILD_DIR)/scan/crd_channel
 	$(call simulate_scan,$(BUILD_DIR)/scan/crd_channel)
 
-check-scan-top: $(TOP)/placed.v $(CHANNEL)/placed.v
+check-scan-top: $(TOP)/final.v $(CHANNEL)/final.v
 	$(PYTHON) scripts/scan_prepare.py --level jamun_crd --netlist $< --chains $(<D)/scan_chains.txt \
 	  --channel-netlist $(word 2,$^) --channel-chains $(dir $(word 2,$^))scan_chains.txt \
 	  --platform $(PLATFORM_DIR) --out $(BUILD_DIR)/scan/jamun_crd
 	$(call simulate_scan,$(BUILD_DIR)/scan/jamun_crd)
+
+# EQUIVALENCE
+# The last netlist of a level against the RTL, with scan held off. The stitched chains drive scan_out, which the
+# RTL ties, so that port is taken off both sides. The top compares the channel at its pins.
+EQUIVALENCE_CLOCKS := clk_core clk_ring
+EQUIVALENCE_CONSTANTS := scan_en=0
+EQUIVALENCE_REMOVED := scan_out
+EQUIVALENCE_RUN = runs/$(basename $(notdir $(NETLIST)))
+.PHONY: check-equivalence-channel check-equivalence-top
+
+$(EQUIVALENCE_DIR)/%/reference.hash: FORCE
+	@$(STAMP) $@ tools/synth.tcl tools/synth_stages.tcl constraints/$*.func.sdc --list $(RTL_LIST) \
+	  --text "$(SYNTH_VERSION) $(EQUIVALENCE_REMOVED)"
+
+$(EQUIVALENCE_DIR)/crd_channel/reference/reference.v: $(EQUIVALENCE_DIR)/crd_channel/reference.hash
+	$(call equivalence_reference,crd_channel,$(RTL_LIST),$(CHANNEL_SDC),$(EQUIVALENCE_DIR)/crd_channel,$(EQUIVALENCE_REMOVED))
+
+$(EQUIVALENCE_DIR)/jamun_crd/reference/reference.v: $(EQUIVALENCE_DIR)/jamun_crd/reference.hash
+	$(call equivalence_reference,jamun_crd,$(RTL_LIST),$(TOP_SDC),$(EQUIVALENCE_DIR)/jamun_crd,$(EQUIVALENCE_REMOVED),crd_channel)
+
+check-equivalence-channel: NETLIST ?= $(CHANNEL)/final.v
+check-equivalence-channel: $(EQUIVALENCE_DIR)/crd_channel/reference/reference.v
+	@cmp -s $(EQUIVALENCE_DIR)/crd_channel/synth/synth.v $(CHANNEL)/synth.v || echo "note: $(CHANNEL)/synth.v differs from the synthesis rerun that guides the proof"
+	$(call equivalence,crd_channel,$(NETLIST),$(EQUIVALENCE_DIR)/crd_channel,$(EQUIVALENCE_RUN),$(EQUIVALENCE_CLOCKS),$(EQUIVALENCE_CONSTANTS),$(EQUIVALENCE_REMOVED))
+
+check-equivalence-top: NETLIST ?= $(TOP)/final.v
+check-equivalence-top: $(EQUIVALENCE_DIR)/jamun_crd/reference/reference.v
+	@cmp -s $(EQUIVALENCE_DIR)/jamun_crd/synth/synth.v $(TOP)/synth.v || echo "note: $(TOP)/synth.v differs from the synthesis rerun that guides the proof"
+	$(call equivalence,jamun_crd,$(NETLIST),$(EQUIVALENCE_DIR)/jamun_crd,$(EQUIVALENCE_RUN),$(EQUIVALENCE_CLOCKS),$(EQUIVALENCE_CONSTANTS),$(EQUIVALENCE_REMOVED))
