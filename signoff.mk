@@ -1,0 +1,69 @@
+# OWN SIGN-OFF CHECKS
+# Targets of the specification that the sign-off command does not measure. They read the routed levels as
+# they stand (route-channel and route-top build them) and write into CHECK_DIR alone. Each check fails on
+# its own miss; make -k signoff-own runs them all.
+CHECK_DIR ?= $(BUILD_DIR)/checks
+CHECK_THREADS ?= 4
+CHECK_LEFS = $(KIT_LEFS) $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(CHANNEL)/views/crd_channel.lef
+CHECK_SDC := $(foreach level,crd_channel jamun_crd,$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
+FLAT_SLACK := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_DIR)/flat/$(mode).$(corner).slack))
+
+# SIGN-OFF
+# The sign-off command at each level in turn, channel first, and then the own checks. Only SIGNOFF PASS
+# signs a level off; make -k keeps going past a level that fails, so every report is written.
+SIGNOFF_RUN_CORES ?= 4
+.PHONY: signoff signoff-channel signoff-top
+signoff:
+	$(MAKE) -k signoff-channel signoff-top signoff-own
+
+signoff-channel: route-channel
+	signoff run signoff/crd_channel.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD_DIR)/signoff/crd_channel
+
+signoff-top: route-top
+	signoff run signoff/jamun_crd.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD_DIR)/signoff/jamun_crd
+
+.PHONY: signoff-own signoff-flat-timing signoff-clock-tree signoff-hold signoff-vt signoff-utilization signoff-clock-slew
+signoff-own: signoff-flat-timing signoff-clock-tree signoff-hold signoff-vt signoff-utilization signoff-clock-slew
+
+# PARASITICS
+# One session for each level and corner, from the routed database.
+$(CHECK_DIR)/spef/%.slow.spef: FORCE
+	$(call pnr_check,$*,$(BUILD_DIR)/$*,extract,$(CHECK_DIR),extract_$*_slow,CORNER=SS)
+$(CHECK_DIR)/spef/%.fast.spef: FORCE
+	$(call pnr_check,$*,$(BUILD_DIR)/$*,extract,$(CHECK_DIR),extract_$*_fast,CORNER=FF)
+
+# FLAT TIMING
+# Both routed netlists with each level's parasitics, one session for each mode and corner.
+$(CHECK_DIR)/flat/%.slow.slack: $(CHECK_DIR)/spef/crd_channel.slow.spef $(CHECK_DIR)/spef/jamun_crd.slow.spef
+	$(call pnr_check,jamun_crd,$(TOP),flat_timing,$(CHECK_DIR),flat_$*_slow,MODE=$* CORNER=SS)
+$(CHECK_DIR)/flat/%.fast.slack: $(CHECK_DIR)/spef/crd_channel.fast.spef $(CHECK_DIR)/spef/jamun_crd.fast.spef
+	$(call pnr_check,jamun_crd,$(TOP),flat_timing,$(CHECK_DIR),flat_$*_fast,MODE=$* CORNER=FF)
+
+signoff-flat-timing: $(FLAT_SLACK)
+	$(PYTHON) scripts/flat_timing.py --dir $(CHECK_DIR)/flat --out $(CHECK_DIR)/flat_timing.txt
+
+# CLOCK TREE
+# The functional sessions dump every register and SRAM clock pin's arrival; the slow corner is judged.
+signoff-clock-tree: $(CHECK_DIR)/flat/func.slow.slack $(CHECK_DIR)/flat/func.fast.slack
+	$(PYTHON) scripts/clock_tree_check.py --arrivals $(CHECK_DIR)/flat/func.slow.arrivals \
+	  --also $(CHECK_DIR)/flat/func.fast.arrivals --schedule constraints/skew_schedule.csv \
+	  --out $(CHECK_DIR)/clock_tree.txt
+
+# CELLS
+# The top comes first, and each channel counts once for each of its instances there.
+signoff-hold:
+	$(PYTHON) scripts/hold_tally.py jamun_crd=$(TOP)/final.def crd_channel=$(CHANNEL)/final.def \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --out $(CHECK_DIR)/hold_tally.txt
+
+signoff-vt:
+	$(PYTHON) scripts/vt_share.py jamun_crd=$(TOP)/final.def crd_channel=$(CHANNEL)/final.def \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --out $(CHECK_DIR)/vt_share.txt
+
+signoff-utilization:
+	$(PYTHON) scripts/utilization.py jamun_crd=$(TOP)/placed.def crd_channel=$(CHANNEL)/placed.def --build $(BUILD_DIR) \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --out $(CHECK_DIR)/utilization.txt
+
+# CLOCK SLEW
+signoff-clock-slew:
+	$(PYTHON) scripts/clock_slew.py $(CHECK_SDC)
