@@ -82,7 +82,7 @@ clk_scan   ``clk_core`` and ``clk_ring``       10 ns       120 / 8 ps       shif
 - Clock gates (an ICG with its test enable on ``scan_en``, behind ``crd_clock_gate``) sit on every FP32 lane's stage registers and on the accumulator's select, R-stage register and SRAM read and write clocks.
 - The two clocks meet only in the ring nodes, through a four-phase request and acknowledge, each synchronized by two flops, with the data held by the sender. Paths between the clocks are bounded to one ``clk_core`` period and have no hold check.
 - Each reset enters one synchronizer in the top and reaches every destination through the same number of registers, so every partition leaves reset in the same cycle.
-- The accumulator SRAM clock pins hang on the register tree. The skew schedule may move ``rclk`` early to give the R stage time. The write path (about 525 ps) needs no late ``wclk``.
+- The accumulator SRAM clock pins hang on the register tree. The skew schedule may move ``rclk`` early to give the R stage time. The data banks' write paths (about 525 ps) need no late ``wclk``. The check bank in the middle slice does: every slice encodes the check byte of its own words and sends it across up to four slices, and the routed channel read -47 ps there. Its ``wclk`` is scheduled 70 ps late (``constraints/skew_schedule.csv``), and hold repair pads its short write inputs.
 
 Errors
 ------
