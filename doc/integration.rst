@@ -24,25 +24,33 @@ The kit's SRAM views are typical only. Our constraints derate their delays by 10
 Outline and pins
 ----------------
 
-The outline is a rectangle 1.5 times as tall as it is wide. Our first estimate is 222 x 333 um, and it is fixed at RTL freeze from the synthesized areas, so the LEF is the reference. The block routes M1 to M7 and carries its supply on M8 and M9, so no chip wire can cross it.
+The outline is 289.98 x 434.97 um, 1.5 times as tall as it is wide, derived from the synthesized areas in the Jamun-CRD plan, section Outline. It is fixed at RTL freeze, and until then the LEF is the reference. The block routes M1 to M7 and carries its supply on M8 and M9, so no chip wire can cross it.
 
 =======  ===================================================================  ==========
 Edge     Pins, north to south or west to east                                 Layers
 =======  ===================================================================  ==========
 west     ``cpl0`` to ``cpl3``, each beside its own channel                      M4, M6
-east     ``rq0`` to ``rq3``, then ``wr0`` to ``wr3`` on the southern part     M4, M6
-north    ring, clocks, resets and scan, ``clk_core`` at the centre              M5, M7
+east     ``rq0`` to ``rq3``, then ``wr0`` to ``wr3``, below the SRAM stack     M4, M6
+north    ring, clocks, resets and scan, ``clk_core`` at the centre              M5
 south    none
 =======  ===================================================================  ==========
+
+Pins alternate between the two layers of their edge, and a bus runs from bit 0 at the north or west end. The order along each edge is this:
+
+- West, north to south beside each channel ``h`` (101 um): ``cpl{h}_valid``, ``cpl{h}_ready``, the 96 header bits and the 512 data bits.
+- East, north to south in the 283 um below the request generator's SRAM stack (y = 291.5 down to 8.2 um): ``rq0`` to ``rq3``, each port's valid, ready and 128 header bits together, then the valid, ready and header bits of ``wr0`` to ``wr3``, grouped by port, then the 2,048 write data pins interleaved by bit (``wr0_data[0]``, ``wr1_data[0]``, ``wr2_data[0]``, ``wr3_data[0]``, ``wr0_data[1]`` and so on to ``wr3_data[511]``).
+- North, west to east in the middle 129 um: ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``clk_ring``, ``core_rst_n``, ``scan_en``, ``clk_core`` at the centre, ``scan_in``, ``scan_out``, ``ring_out_valid`` and ``ring_out_data``.
+
+The four write ports carry the same data in lockstep from one register, so the block keeps each data net short by putting the four pins of a bit side by side, within 0.28 um. The chip's routes to the four egress queues therefore leave the east edge interleaved and must be sorted by port outside the block.
 
 The ingress pipelines of the switch belong beside the west edge, and the egress queues may sit across the die, which is what the port budgets below assume.
 
 Supply
 ------
 
-VDD and VSS come in on M8 (horizontal) and M9 (vertical) straps, 1.6 um wide, one of each rail every 30 um. The block expects a feed point on each rail's M9 straps every 30 um in both directions, about 77 per rail over the first-estimate outline. The whole static drop limit of 2% per rail (0.5% in a channel and 1.5% at the top) is taken from those feed points down, so the chip's drop above them needs its own budget.
+VDD and VSS come in on M8 (horizontal) and M9 (vertical) straps, 1.6 um wide, one of each rail every 15 um. The block expects a feed point on each rail's M9 straps every 30 um in both directions, about 126 per rail over the outline (9 x 14). The whole static drop limit of 2% per rail (0.5% in a channel and 1.5% at the top) is taken from those feed points down, so the chip's drop above them needs its own budget.
 
-Our power estimate is about 220 mW, 0.35 A per rail, of which 114 mW is SRAM power. The sign-off power figure from the sustained workload replaces it.
+Our power estimate is about 300 mW, 0.48 A per rail, of which 114 mW is SRAM power. The sign-off power figure from the sustained workload replaces it.
 
 Clocks and port budgets
 -----------------------

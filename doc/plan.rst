@@ -139,53 +139,78 @@ Physical plan
 Outline
 ~~~~~~~
 
-Our first estimate is about 12,000 flops and 10,000 um2 of cells and SRAMs per channel and 6,500 um2 at the top. At 63% flat utilization the core needs (4 x 10,000 + 6,500) / 0.63 = 73,800 um2. With a height of 1.5 W this gives W = sqrt(73,800 / 1.5) = 222 um, so the outline is about 222 x 333 um. It is fixed at RTL freeze from the synthesized areas, and every figure below follows W.
+The outline holds every cell and SRAM of both levels at 63% flat utilization. Synthesis gives 16,562 um2 per channel, with the crossbar hold queues, and 13,192 um2 at the top, SRAMs included in both, so the core needs (4 x 16,562 + 13,192) / 0.63 = 126,097 um2. With a height of 1.5 W this gives W = sqrt(126,097 / 1.5) = 289.9 um. We round W up to a whole site (0.054 um) and take H = 1.5 W, which is a whole number of rows (0.27 um), so the outline is 289.98 x 434.97 um (``flow/outline.tcl``, run r11). Over the core inside its two-row margin the flat utilization is 63.4%. This outline replaces the first estimate of 222 x 333 um. It is fixed at RTL freeze, and every figure below follows it.
 
-The four channels stand in one column, channel 0 to the north, all in the same orientation. The column sits between a 10 um west strip and a 24 um east strip, with 6 um bands to the north and south and 6 um gaps between channels.
+The four channels stand in one column, channel 0 to the north, all in the same orientation. The column sits between a 12 um west strip and a 42 um east strip, with bands of 6.21 um to the north and south and gaps of 6.21 um between channels.
 
-=========================  ==============================================  =============
-Figure                     Derivation                                      Value
-=========================  ==============================================  =============
-channel width              222 - 10 - 24                                   188 um
-channel height             (333 - 2 x 6 - 3 x 6) / 4                       75.75 um
-channel area               188 x 75.75                                     14,240 um2
-accumulator SRAMs          9 x 8.36 x 33.6 um                              2,530 um2
-channel utilization        10,000 / 14,240                                 70%
-cells outside the SRAMs    7,470 / (14,240 - 2,530)                        64%
-top area                   222 x 333 - 4 x 14,240                          16,960 um2
-top utilization            6,500 / 16,960                                  38%
-=========================  ==============================================  =============
+- The strips divide the top's logic by where it sits. At first synthesis (run r06) the west stations held 4,572 of the top's registers, and the request generator, merge chain, east stations and read request registers held 15,080, about 23% and 77%. The strips share their 54 um in about that ratio, 12 um (22%) and 42 um (78%). They were sized on the smaller outline of run r06, where the top ran at about the channels' density in them, and kept when the outline grew.
+- A gap is 23 rows (6.21 um), within the 12 um allowed between partitions.
+- The channel height is the largest even number of rows that leaves both bands at least 20 rows (5.4 um). The bands take the rest, 23 rows each.
+- The column starts at x = 11.988 um, the site nearest to 12 um, so the east strip is 42.012 um wide.
 
-The channel column is the densest region, and its first placement must show that it legalizes without losing timing. The nine accumulator SRAMs form one row across the middle of a channel (9 x 8.36 um plus eight 4 um gaps, 107 um of the 188), with the check-byte bank in the middle of the row. The east strip holds the merge chain, the request generator, its four SRAMs stacked in the northern part with their pins facing west, and the east stations at the chain's south end. The west strip holds the four west stations, each beside its own channel. The north band holds ring node 0, the reset synchronizers and the north pins, and the south band the ring's return from channel 3. SRAMs stay in orientation N or FN, so that their pins stay on M4 at a vertical edge.
+=========================  =======================================================  =============
+Figure                     Derivation                                               Value
+=========================  =======================================================  =============
+channel width              floor((289.98 - 12 - 42) / 0.054) x 0.054                235.98 um
+channel height             floor((434.97 - 2 x 5.4 - 3 x 6.21) / 4 / 0.54) x 0.54   100.98 um
+bands                      (434.97 - 4 x 100.98 - 3 x 6.21) / 2                     6.21 um
+channel area               235.98 x 100.98                                          23,829 um2
+accumulator SRAMs          9 x 8.36 x 33.6 um                                       2,528 um2
+channel utilization        16,562 / 23,829                                          70%
+cells outside the SRAMs    (16,562 - 2,477) / (23,829 - 2,528)                      66%
+top area                   289.98 x 434.97 - 4 x 23,829                             30,816 um2
+top utilization            13,192 / 30,816                                          43%
+strips alone               13,192 / (54 x 434.97)                                   56%
+=========================  =======================================================  =============
+
+Synthesis counts each accumulator bank at the library's 275.2 um2 rather than its 8.36 x 33.6 um outline, so the channel's cells come to 16,562 - 2,477 = 14,085 um2. The top's four SRAMs count 2,064 um2 in the same way, which leaves 11,128 um2 of cells.
+
+The channel column is the densest region. Placed with scan, repair and taps, a channel reaches 82% and meets setup, and its global route uses at most 66% of any layer with no overflowing edge (run r13). Clock tree and detailed routing figures are not in a run record yet.
+
+A channel's data path is cut into nine bit slices across its width, (235.98 - 2 x 1) / 9 = 26.0 um each inside the 1 um pin keep-out at either end, with one accumulator bank in each. A data bit then runs north to south from its lane pins through the crossbar and the adder to its own bank. Data banks 0 to 3 take the western slices and 4 to 7 the eastern ones. The check bank (``g_sram[8]``), which every word's corrector reads, takes the middle slice.
+
+- Each bank sits at the middle of its slice and halfway up the channel (y = 33.696 um), facing west with a 3 um pin keep-out and 1 um on its other sides.
+- A bank's west edge is snapped to 0.108 + n x 0.432 um, on both the site grid and the M5 track grid. A bank half an M5 pitch off that grid left 500 end-of-line faults at its 24 nm wide M4 pins.
+- The banks' west edges lie 25.92 um apart (26.35 um from bank 3 to the check bank), so the row runs from x = 11.34 to 227.49 um, with about 17.6 um between banks.
+
+The east strip holds the merge chain, the request generator and the east stations at the chain's south end. The request generator's four SRAMs are stacked against the east edge in the north of the strip, the two 256x64 queue macros first and the two 128x64 window macros nearest the read request pins. The stack runs from the north band down to y = 295.49 um (two 42 um and two 21.6 um macros, 2 um apart), with the pins facing west into the strip. The west strip holds the four west stations, each beside its own channel. The north band holds ring node 0, the reset synchronizers and the north pins, and the south band the ring's return from channel 3. SRAMs stay in orientation N or FN, so that their pins stay on M4 at a vertical edge.
+
+The gaps carry the straight lane hops on M3 and M5. Logic placed in a gap pulls its wires sideways over the channels, where the top has no horizontal track below M8, so every gap is covered by a soft placement blockage. The placer leaves the gaps empty, and repair can still put repeaters there for the few nets that cross the die (run r14). The top is placed at a density of 0.80, near the strips' own fill.
 
 Pins
 ~~~~
 
-Pins alternate between the two layers of their edge. Tracks are counted at 36 nm on M3, 48 nm on M4 and M5, and 64 nm on M6 and M7.
+Pins alternate between the two layers of their edge. Tracks are counted at 36 nm on M3, 48 nm on M4 and M5, and 64 nm on M6 and M7, along the whole edge unless a span is given. Each count matches the pins on that edge of the placed layout.
 
 =====================  =====================================  ======  =======  ========  ======
 Edge                   Pins                                   Count   Length   Tracks    Use
 =====================  =====================================  ======  =======  ========  ======
-channel north          4 lanes x 527, ring in 33, control 15  2,156   188 um   9,139     24%
-channel south          4 lanes x 527, ring out 33             2,141   188 um   9,139     23%
-channel west           station beat 527                       527     76 um    2,761     19%
-channel east           egress 537, allocation 26, free 6      569     76 um    2,761     21%
-top west, per station  ``cpl{h}``, 610                        610     76 um    2,761     22%
-top east               4 x 130 read request, 4 x 642 write    3,088   180 um   6,562     47%
-top north              clocks, resets, ring, scan             111     222 um   8,094     1%
+channel north          4 lanes x 527, ring in 33, control 15  2,156   236 um   11,471    19%
+channel south          4 lanes x 527, ring out 33             2,141   236 um   11,471    19%
+channel data slice     4 lanes x 64 bits, north or south      256     26 um    1,263     20%
+channel west           station beat 527                       527     101 um   3,680     14%
+channel east           egress 537, allocation 26, free 6      569     101 um   3,680     15%
+top west, per station  ``cpl{h}``, 610                        610     101 um   3,680     17%
+top east               4 x 130 read request, 4 x 642 write    3,088   283 um   10,327    30%
+top north              clocks, resets, ring, scan             111     290 um   6,041     2%
 =====================  =====================================  ======  =======  ========  ======
 
-Channel north and south edges use M3 and M5, their west and east edges M4 and M6. The top uses M4 and M6 on the west and east and M5 and M7 on the north. The top's east pins sit in the 180 um below the SRAM stack, read requests first, so the 2,568 write pins take the southern 150 um. Half of the east pins land on M6, 1,544 on 2,812 tracks (55%), which makes this the tightest edge.
+Channel north and south edges use M3 and M5, their west and east edges M4 and M6. The top uses M4 and M6 on the west and east and only M5 on the north, where 111 pins need no second layer.
+
+The channel's north and south pins follow the bit slices. A data slice holds bit k of all four north lanes (``dn_in0``, ``dn_in1``, ``up_out0``, ``up_out1``) side by side, for the 64 bits of its bank's word, so the crossbar's selects and the adder's operands meet without crossing the channel. Its M5 half is the channel's fullest layer, 128 pins on 541 tracks (24%). The middle slice holds the lane headers (13 bits a lane) with their valids and readies, the ring input and the control pins, 108 pins in all. Every south pin has the x and layer of its north partner (``dn_out0`` under ``dn_in0``, ``up_in0`` under ``up_out0``, ``ring_out`` under ``ring_in``), so every lane bit and ring bit crosses a gap straight.
+
+The top's east pins sit in the 283 um between the SRAM stack's 4 um pin keep-out and 2 um above the south band. Read requests come first, ``rq0`` to ``rq3`` with each port's pins together, in the northern 48 um. The write ports follow, first the valid, ready and header pins of ``wr0`` to ``wr3`` by port, then the 2,048 data pins interleaved by bit (``wr0_data[0]``, ``wr1_data[0]``, ``wr2_data[0]``, ``wr3_data[0]``, ``wr0_data[1]`` and so on). The four write ports carry the same data in lockstep from one register, so the four pins of a bit lie within 0.28 um and each data net stays short. Half of the east pins land on M6, 1,544 on 4,426 tracks (35%), which makes this the tightest edge.
 
 Routing cut
 ~~~~~~~~~~~
 
 The crossbar lives in the channels because of the cut across the die's width. A top crossbar fed by stations spread along the west edge must carry four 525-bit buses across the middle (two each way) for non-blocking operation, about 2,100 wires, plus the egress.
 
-- Over a channel the top has only M7, 222 / 0.064 = 3,470 tracks, and a wire there can turn into the strips only through a gap. A 6 um gap gives 167 tracks on M2, 125 on M4 and 94 on M6, about 390 in all.
-- The strips' own vertical tracks are 944 on M3, 708 on M5 and 531 on M7 across their 34 um, about 2,180 at 100%, before their own cells and the SRAM stack take their part.
-- Inside the channels the four lanes run on the partition's M3 and M5, whose 9,139 tracks across 188 um leave them at 23%. The top's part is a straight hop across each gap.
-- The egress chain carries one bus of about 560 wires at every cut of the east strip. Beside and over the SRAMs only M5 and M7 are free, 500 + 375 = 875 tracks, so the chain uses 64% there.
+- Over a channel the top has only M7, 289.98 / 0.064 = 4,530 tracks, of which the M7 straps (two of 0.544 um every 5 um) take about a quarter. A wire there can turn into the strips only through a gap. A 6.21 um gap gives 161 tracks on M2 (23 rows of seven), 129 on M4 and 97 on M6, about 390 in all.
+- The strips' own vertical tracks are 1,500 on M3, 1,125 on M5 and 843 on M7 across their 54 um, about 3,470 at 100%, before their own cells, the power grid and the SRAM stack take their part.
+- Inside the channels the four lanes run on the partition's M3 and M5, whose 11,471 tracks across 236 um leave them at 19%, and at 20% within a data slice. The top's part is a straight hop across each gap.
+- The egress chain carries one bus of about 560 wires at every cut of the east strip. Beside and over the SRAMs only M5 and M7 are free, 875 + 656 = 1,531 tracks across 42 um, so the chain uses 37% there before the power grid takes its part.
+- The write data leave one register in the east stations for four ports. With the pins grouped by port, the four pins of a bit would lie one port's span (642 pins, 59 um) apart, and 512 nets of about 180 um would run down the strip beside the egress chain. Interleaved by bit, the four pins of a bit lie within 0.28 um, and the nets add almost nothing to the strip's vertical tracks. In run r16 the interleaved order cut the east strip's overflow at the first global route from 25,622 to 1,712 tracks.
 
 At full rate every station sends a quarter of its beats to each channel, so the beats per cycle that cross gap k southbound are (k + 1)(3 - k) / 4, and as many cross northbound.
 
@@ -202,47 +227,52 @@ The single-lane figure follows from lane ``host[0]``. All beats of station 0 goi
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The static drop limit is 2% of 0.63 V per rail, 12.6 mV. It is split 0.5% (3.2 mV) inside a channel and 1.5% (9.5 mV) at the top, because the two add. The SRAM power is 36 x 3 mW for the accumulators, 2 x 2 mW for the descriptor queue and 2 x 1 mW for the window table, 114 mW in all. A channel's 27 mW of SRAM power over its 0.0142 mm2 alone is 1.9 W/mm2.
+The static drop limit is 2% of 0.63 V per rail, 12.6 mV. It is split 0.5% (3.2 mV) inside a channel and 1.5% (9.5 mV) at the top, because the two add. The SRAM power is 36 x 3 mW for the accumulators, 2 x 2 mW for the descriptor queue and 2 x 1 mW for the window table, 114 mW in all. A channel's 27 mW of SRAM power over its 0.0238 mm2 alone is 1.1 W/mm2.
 
-The rest of the power is an estimate for sizing the grid. It is replaced by the sign-off power figure from the sustained workload.
+The rest of the power is an estimate for sizing the grid. It is replaced by the sign-off power figure from the sustained workload. The register and cell counts are those of synthesis with the crossbar hold queues.
 
-=============  =====================================================  =====
-Part           Basis                                                  mW
-=============  =====================================================  =====
-channel SRAMs  9 x 3 mW                                               27
-channel clock  12,000 flops x 1.1 fJ a cycle x 1.05 GHz               14
-channel logic  62,000 cells x 15% toggling x 0.9 fJ x 1.05 GHz        9
-channel        sum of the three above                                 50
-top            6 mW of SRAMs, 4,370 um2 of cells at 3.1 mW/1,000 um2  19
-block          4 x 50 + 19, about 0.35 A per rail                     220
-=============  =====================================================  =====
+=============  ==========================================================  =====
+Part           Basis                                                       mW
+=============  ==========================================================  =====
+channel SRAMs  9 x 3 mW                                                    27
+channel clock  21,474 registers x 1.1 fJ a cycle x 1.05 GHz                25
+channel logic  99,979 cells x 15% toggling x 0.9 fJ x 1.05 GHz             14
+channel        sum of the three above                                      66
+top            6 mW of SRAMs, 11,128 um2 of cells at 2.8 mW/1,000 um2      37
+block          4 x 66 + 37, about 0.48 A per rail                          301
+=============  ==========================================================  =====
 
-The 1.1 fJ is the flop's own clock energy in the kit's tables (about 0.5 fJ a cycle) plus 1.5 fF of clock pin, wire and tree buffer per flop at 0.63 V (0.6 fJ). The 0.9 fJ is about 1 fF of pin and wire per output (0.4 fJ) plus 0.5 fJ of internal energy. Over a channel this gives 50 mW / 0.0142 mm2 = 3.5 W/mm2, or 5.6 uA/um2, and we size the whole grid for it.
+The 1.1 fJ is the flop's own clock energy in the kit's tables (about 0.5 fJ a cycle) plus 1.5 fF of clock pin, wire and tree buffer per flop at 0.63 V (0.6 fJ). The 0.9 fJ is about 1 fF of pin and wire per output (0.4 fJ) plus 0.5 fJ of internal energy. The top's cells are taken at the channel's cell power density, (25 + 14) mW over 14,085 um2, or 2.8 mW per 1,000 um2. Counted like the channel instead, the top's own 20,422 registers and 76,527 cells (run r09) give 40 mW, about 1% more for the block. Over a channel the estimate gives 66 mW / 0.0238 mm2 = 2.8 W/mm2, or 4.4 uA/um2, and we size the whole grid for it.
 
-Each rail gets a feed point every 30 um in both directions on its M9 straps, and M8 and M9 straps of 1.6 um at the same pitch. M7 straps (0.544 um, one per rail every 10 um) land on the channels' M6 straps. A strap segment of length p fed at both ends and loaded evenly drops I R / 8.
+Each rail gets a feed point every 30 um in both directions on its M9 straps. The top's M8 and M9 straps are 1.6 um wide, one per rail every 15 um, and its M7 straps of 0.544 um, one per rail every 5 um, land on the channels' M6 straps. Both levels have M5 straps of 0.12 um every 1.08 um and M6 straps of 0.288 um every 2.16 um. Only one M8 and M9 crossing in four is a feed, so an M8 strap between two feed rows passes its current to the fed M9 straps, at the middle of their 30 um segments. We put all of it on the fed M9 strap, which is pessimistic. A strap segment fed at both ends drops I R / 8 when loaded evenly, and I R / 4 under a load I at its middle.
 
-===================  ==========================================  =======  ======  =====
-Segment              Current                                     R        Drop    Share
-===================  ==========================================  =======  ======  =====
-top M8, 30 um        5.6 uA/um2 x 30 x 30 um = 5.0 mA            7.5 ohm  4.7 mV  0.74%
-top M7, 30 um        5.6 uA/um2 x 10 x 30 um = 1.7 mA            22 ohm   4.6 mV  0.73%
-channel M6, 10 um    5.6 uA/um2 x 4.32 x 10 um = 0.24 mA         13 ohm   0.4 mV  0.06%
-channel M5, 4.32 um  5.6 uA/um2 x 2.16 x 4.32 um = 0.05 mA       17 ohm   0.1 mV  0.02%
-===================  ==========================================  =======  ======  =====
+===================  ===============================================  =======  =======  ======
+Segment              Current                                          R        Drop     Share
+===================  ===============================================  =======  =======  ======
+top M8, 30 um        4.4 uA/um2 x 15 x 30 um = 1.98 mA, even          7.5 ohm  1.86 mV  0.29%
+top M9, 30 um        1.98 mA from an unfed M8 strap, at the middle    7.5 ohm  3.71 mV  0.59%
+top M7, 15 um        4.4 uA/um2 x 5 x 15 um = 0.33 mA, even           11 ohm   0.45 mV  0.07%
+channel M6, 5 um     4.4 uA/um2 x 2.16 x 5 um = 0.048 mA, even        6.5 ohm  0.04 mV  0.01%
+channel M5, 2.16 um  4.4 uA/um2 x 1.08 x 2.16 um = 0.010 mA, even     8.5 ohm  0.01 mV  <0.01%
+===================  ===============================================  =======  =======  ======
 
-Resistances are 0.4 ohm a square on M7 to M9 (the kit's value for M7 and the sign-off command's for M9, which we take for M8 too) and the kit's per-micron values on M5 and M6. With point feeds the top comes to 9.3 mV, 1.48% against 1.5%. That is the pessimistic case, since a bump pad on the strap shortens the span that it feeds. A bump pitch of 35 um would give 2.2% and fail. If the top's IR check at the trial placement comes out over, the first step is 2.0 um M8 and M9 straps (M8's widest), which gives 1.33%. The channel's own drop is about 0.1%, which leaves its 0.5% share for the local current of the SRAM row.
+Resistances are 0.4 ohm a square on M7 to M9 (the kit's value for M7 and the sign-off command's for M9, which we take for M8 too) and the kit's per-micron values on M5 and M6. With point feeds the top's straps come to 6.0 mV, 0.96% against 1.5%.
+
+The strap model leaves out the cell rails and the M5 and M6 straps of the strips, where the placed top found most of its drop. With the kit's usual pitches, which were this plan's first grid, the top read 4.9% on VDD even when fed over every M9 strap. Making one level about twice as dense helped little on its own (M8 and M9 at 15 um read 2.14%), so every level of the grid went to about twice its density (runs r07 and r08). The flow's grid then read 0.66% on VDD and 0.61% on VSS at the top (run r09, on the smaller outline of run r06, fed over every M9 strap and without the channels' current). The top's drop from feed points 30 um apart, with the channels' current, is not measured.
+
+In the channel the M5 and M6 straps drop about 0.01%, so nearly all of the channel's drop is in the cell rails between M5 straps. The placed channel read 0.57% on VDD against its 0.5% share (run r09, on the smaller channel), which is an open miss. The channel's drop has not been estimated on this outline.
 
 Hold buffers and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Hold buffers may take 6% of cell area, about 0.06 x 7,470 = 450 um2 in a channel and 0.06 x 4,370 = 260 um2 at the top.
+Hold buffers may take 6% of cell area, about 0.06 x 14,085 = 845 um2 in a channel and 0.06 x 11,128 = 668 um2 at the top.
 
 ===========================================  =================================  ========
 Channel hold repair                          Basis                              um2
 ===========================================  =================================  ========
 720 SRAM inputs with BUFx2 only              720 x 5 x 0.0729 um2               262
 720 SRAM inputs with HB4xp67                 720 x 0.102 um2                    73
-room left for scan shift and other paths     450 - 73                           377
+room left for scan shift and other paths     845 - 73                           772
 ===========================================  =================================  ========
 
 The 720 driven inputs are 9 x (64 data, 7 + 7 address, 2 enables), and each needs 50 ps of hold at every corner, about five BUFx2 at the fast corner. The write masks are tied. The top's four SRAMs have 294 inputs, 30 um2 with HB4xp67. The tally runs from the first placement.
