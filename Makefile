@@ -29,7 +29,8 @@ place-channel: $(CHANNEL)/placed.odb
 views-channel: $(CHANNEL_VIEWS) $(CHANNEL)/views/crd_channel.fast.lib $(CHANNEL)/views/crd_channel.typical.lib
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/placed.odb
-images: doc/images/crd_channel_placed.png doc/images/jamun_crd_placed.png
+images: doc/images/crd_channel_placed.png doc/images/jamun_crd_placed.png \
+  doc/images/crd_channel_routed.png doc/images/jamun_crd_routed.png
 
 # Each stage's stamp holds a hash of its inputs and changes only with their content; see scripts/stamp.py.
 FORCE:
@@ -78,9 +79,9 @@ $(CHANNEL)/placed.odb: $(CHANNEL)/placed.hash
 $(CHANNEL)/placed.def $(CHANNEL)/placed.v: $(CHANNEL)/placed.odb
 
 # CHANNEL: VIEWS FOR THE TOP
-# One session a corner; the layout view comes with the slow one. The views come from the routed channel;
-# CHANNEL_VIEW_STAGE=placed lets a trial top start before the channel is routed.
-CHANNEL_VIEW_STAGE ?= routed
+# One session a corner; the layout view comes with the slow one. The views come from the channel after its
+# last repair; CHANNEL_VIEW_STAGE=placed lets a trial top start before the channel is routed.
+CHANNEL_VIEW_STAGE ?= eco
 $(CHANNEL)/views.hash: $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) --text "$(PNR_VERSION)"
 $(CHANNEL)/views/crd_channel.slow.lib: $(CHANNEL)/views.hash
@@ -135,7 +136,7 @@ $(TOP)/placed.odb: $(TOP)/placed.hash
 	$(call pnr_stage,jamun_crd,$(TOP),place_detail)
 $(TOP)/placed.def $(TOP)/placed.v: $(TOP)/placed.odb
 
-# CLOCK TREE, ROUTING AND LAYOUT, BOTH LEVELS
+# CLOCK TREE, ROUTING, REPAIR ON THE ROUTED LAYOUT AND GDS, BOTH LEVELS
 # $(call layout_stages,LEVEL,RESULTS_DIR,EXTRA_INPUTS,EXTRA_GDS)
 KLAYOUT_PYTHON ?= /opt/eda/bin/python
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -153,10 +154,15 @@ $(2)/groute.odb: $(2)/groute.hash
 	$$(call pnr_stage,$(1),$(2),route_global)
 
 $(2)/routed.hash: $(2)/groute.odb FORCE
-	@$$(STAMP) $$@ $$< flow/route_detail.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl --text "$$(PNR_VERSION)"
+	@$$(STAMP) $$@ $$< flow/route_detail.tcl flow/droute.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl --text "$$(PNR_VERSION)"
 $(2)/routed.odb: $(2)/routed.hash
 	$$(call pnr_stage,$(1),$(2),route_detail)
-$(2)/final.def $(2)/final.v: $(2)/routed.odb
+
+$(2)/eco.hash: $(2)/routed.odb FORCE
+	@$$(STAMP) $$@ $$< $(3) flow/eco.tcl flow/droute.tcl flow/scenes.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc --text "$$(PNR_VERSION)"
+$(2)/eco.odb: $(2)/eco.hash
+	$$(call pnr_stage,$(1),$(2),eco)
+$(2)/final.def $(2)/final.v: $(2)/eco.odb
 
 $(2)/final.gds: $(2)/final.def scripts/def2gds.py $(4)
 	$$(KLAYOUT_PYTHON) scripts/def2gds.py --def $(2)/final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -172,12 +178,18 @@ route-channel: $(CHANNEL)/final.gds
 route-top: $(TOP)/final.gds
 
 # PICTURES
-# Drawn by OpenROAD from the placed DEF, since the router draws none.
+# Drawn by OpenROAD from the placed and the final DEF, since the router draws none.
 doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb flow/image.tcl
 	mkdir -p $(@D)
-	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD_DIR)/$* QT_QPA_PLATFORM=offscreen \
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD_DIR)/$* QT_QPA_PLATFORM=offscreen IMAGE_STAGE=placed \
 	IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_FILE=$@ openroad -no_init -exit flow/image.tcl \
 	> $(BUILD_DIR)/$*/logs/image.log 2>&1 || { tail -n 20 $(BUILD_DIR)/$*/logs/image.log; exit 1; }
+
+doc/images/%_routed.png: $(BUILD_DIR)/%/final.def flow/image.tcl
+	mkdir -p $(@D)
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD_DIR)/$* QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final \
+	IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_FILE=$@ openroad -no_init -exit flow/image.tcl \
+	> $(BUILD_DIR)/$*/logs/image_routed.log 2>&1 || { tail -n 20 $(BUILD_DIR)/$*/logs/image_routed.log; exit 1; }
 
 # STATIC DROP ESTIMATE
 # Default activity at placement; sign-off's figure comes from the workload.

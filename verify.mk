@@ -7,7 +7,8 @@ SIGNOFF_FUNCTION ?= lock,design,bench
 SIGNOFF_CORES ?= 4
 CHECKS := check-model check-adder check-proof check-proof-fault check-four-state \
   signoff-function-channel signoff-function-top \
-  place-channel place-top early-channel early-top check-floorplan
+  place-channel place-top early-channel early-top check-floorplan \
+  route-channel route-top check-scan-channel check-scan-top check-equivalence-channel check-equivalence-top
 
 .PHONY: check $(CHECKS) bench model
 

@@ -30,9 +30,9 @@ source $platform/setRC.tcl
 
 # PARASITICS
 # A routed channel is extracted at this corner; a placed one has only estimates.
-if {$stage eq "routed"} {
+if {$stage ne "placed"} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

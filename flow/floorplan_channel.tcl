@@ -6,6 +6,9 @@ read_verilog $results/synth.v
 link_design $level
 read_sdc $sdc_file
 
+# TOOL SETTINGS
+source tools/pnr_settings.tcl
+
 # DIE AND ROWS
 set width $channel_width
 set height $channel_height

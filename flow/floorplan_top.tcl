@@ -6,6 +6,9 @@ read_verilog $results/synth.v
 link_design $level
 read_sdc $sdc_file
 
+# TOOL SETTINGS
+source tools/pnr_settings.tcl
+
 # DIE AND ROWS
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -75,10 +78,20 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # Read requests, then posted writes, on the east edge below the SRAMs, in station order north to south.
+# The four write ports carry the same data in lockstep from one register, so their data pins are
+# interleaved by bit and each data net stays short. Grouped by port, the 512 nets each ran about 200 um
+# down the strip, and with the egress chain beside them the strip's vertical tracks overflowed.
 set names {}
-foreach group {rq wr} {
+for {set index 0} {$index < 4} {incr index} {
+  lappend names {*}[ports_in_order [list rq${index}_valid rq${index}_ready rq${index}_header* rq${index}_data*]]
+}
+for {set index 0} {$index < 4} {incr index} {
+  lappend names {*}[ports_in_order [list wr${index}_valid wr${index}_ready wr${index}_header*]]
+}
+set data_width [llength [get_ports {wr0_data[*]}]]
+for {set bit 0} {$bit < $data_width} {incr bit} {
   for {set index 0} {$index < 4} {incr index} {
-    lappend names {*}[ports_in_order [list ${group}${index}_valid ${group}${index}_ready ${group}${index}_header* ${group}${index}_data*]]
+    lappend names {*}[ports_in_order [list "wr${index}_data\\\[$bit\\\]"]]
   }
 }
 set slots [edge_slots [llength $names] [expr {$sram_bottom - $sram_pin_keepout}] [expr {$band + $pin_corner_keepout}] $pin_layers_horizontal]
@@ -105,11 +118,12 @@ foreach port [get_ports *] {
 # sideways over the channels, where the top has no horizontal track below M8, so the placer keeps out of the
 # gaps. Soft blockages still let repair put repeaters there, for the few nets that cross the die.
 set channel_width_um [expr {[[[$block findInst [lindex $channels 0]] getMaster] getWidth] / double($dbu)}]
+set channel_east [expr {$channel_x + $channel_width_um}]
 for {set index 1} {$index < 4} {incr index} {
   set y_low [expr {[lindex $channel_y $index] + $channel_height}]
   set y_high [lindex $channel_y [expr {$index - 1}]]
   set blockage [odb::dbBlockage_create $block [expr {round($channel_x * $dbu)}] [expr {round($y_low * $dbu)}] \
-    [expr {round(($channel_x + $channel_width_um) * $dbu)}] [expr {round($y_high * $dbu)}]]
+    [expr {round($channel_east * $dbu)}] [expr {round($y_high * $dbu)}]]
   $blockage setSoft
 }
 

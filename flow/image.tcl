@@ -14,10 +14,11 @@ foreach macro $sram_masters {
 foreach block $hard_blocks {
   read_lef [file dirname $results]/$block/views/$block.lef
 }
-read_def $results/placed.def
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "placed"}]
+read_def $results/$stage.def
 
 # PICTURE
-# The supply straps are taken out of this copy so that the placement shows.
+# The supply straps are taken out of this copy so that the cells and signal wires show.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {

@@ -53,3 +53,10 @@ set hold_margin 10                    ;# ps
 set route_adjustment 0.20             ;# of every routing layer's tracks, kept back for pin access and repair
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_repair_rounds 3             ;# of ripping up and routing again the nets that the router left faulty
+
+# ECO
+# The routed layout is repaired once more on its own extracted wires, for the few ends that routing
+# took below these margins.
+set eco_setup_margin 5                ;# ps
+set eco_hold_margin 5                 ;# ps
+set eco_slew_margin 10                ;# percent of each slew and load limit

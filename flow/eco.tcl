@@ -1,0 +1,105 @@
+source flow/setup.tcl
+source flow/scenes.tcl
+source flow/droute.tcl
+set ::clock_tree_built 1
+open_stage routed.odb
+set block [ord::get_db_block]
+
+# EXTRACTED TIMING
+# The last misses are small and show only on extracted wires, so the repair reads the routed layout's own
+# parasitics rather than estimates.
+remove_fillers
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+with_output_to_variable before [list report_worst_slack -max -digits 2]
+with_output_to_variable before_hold [list report_worst_slack -min -digits 2]
+puts "before the repair: $before, $before_hold"
+
+# Cells as routed: master and place of each.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+set routed_cells [cell_states]
+
+# The port buffers were kept from setup repair until now; here they may be sized.
+unset_dont_touch [get_cells -quiet {input* output*}]
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -skip_buffer_removal -setup_margin $eco_setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+set_dont_use [get_lib_cells $hold_cells]
+
+# LEGALIZATION
+# Only new and resized cells move: every other cell is locked while the placer makes room.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTES OF CHANGED NETS
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed_nets] nets routed again"
+global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+
+file delete $results/eco_summary.rpt
+set summary [open $results/eco_summary.rpt w]
+puts $summary "nets routed again [dict size $changed_nets]"
+close $summary
+route_with_repair $results/eco_drc.rpt $results/eco_summary.rpt $route_repair_rounds
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# REPORTS
+# The routed layout is extracted once more for the record; the database is written before, since an
+# extraction drops the router's patches.
+write_db $results/eco.odb
+write_def $results/final.def
+write_verilog $results/final.v
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  report_checks -path_delay min_max -scene $scene -format end >> $results/eco_scenes.rpt
+}
+report_wns > $results/eco_wns.rpt
+report_tns > $results/eco_tns.rpt
+report_worst_slack -min > $results/eco_hold.rpt
+report_check_types -max_slew -violators > $results/eco_slew.rpt
+report_design_area > $results/eco_area.rpt
