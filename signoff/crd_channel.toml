@@ -24,6 +24,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk_core tree to the clk_ring tree"
+
+# CLOCK CROSSINGS
+# The ring node is the only place where clk_core and clk_ring meet: a four-phase request and acknowledge,
+# each through two flops, with the data held by the side that sends it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack_core", "u_ring_node.req_ring"]
+reason = "four-phase request and acknowledge of the ring node, two flops on each side"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ring_node.u_sync_core_reset.sync_q"]
+reason = "the core reset reaches the ring side through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reply_error", "u_ring_node.reply_rdata"]
+to = ["u_ring_node.ring_out_data"]
+reason = "the core side holds its reply until the ring side has seen the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_addr", "u_ring_node.hold_wdata", "u_ring_node.hold_write"]
+reason = "the ring side holds the access until the core side has seen the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["channel_id"]
+reason = "identity straps tied at the top, which never change"
+
 # PORT BUDGETS
 # The channel's budgets are its own, derived from the top's floorplan: every neighbour is a short hop across
 # a gap or into a strip, so each side of a registered port gets half the period.
