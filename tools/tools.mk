@@ -25,12 +25,14 @@ pnr_check = mkdir -p $(4)/logs && \
   laypnr -threads $(CHECK_THREADS) -exit flow/$(3).tcl > $(4)/logs/$(5).log 2>&1 || { tail -n 30 $(4)/logs/$(5).log; exit 1; }
 
 # FOUR-STATE SIMULATION
-# $(call simulate4,PLUSARGS,LOG): passes only when the bench's last line is BENCH PASS, since the simulator
-# exits 0 on BENCH FAIL.
+# $(call simulate4,PLUSARGS,LOG,MONITORS): MONITORS are bench files outside the sign-off bench. A run passes only
+# when the bench's last line is BENCH PASS, since the simulator exits 0 on BENCH FAIL, and when the simulator
+# exits 0, which it does not after an $error.
 simulate4 = mkdir -p $(BUILD_DIR)/xsim && \
-  poppy sim -f rtl/files.f $(wildcard models/*.sv) $(BENCH_FILES) --top crd_tb --timescale 1ns/1ps \
-  --threads 4 --cache $(BUILD_DIR)/xsim $(1) +period_ns=0.952 > $(2) 2>&1; \
-  tail -n 3 $(2); tail -n 1 $(2) | grep -qx 'BENCH PASS'
+  /usr/bin/time -f 'run time %e s, peak memory %M KB' -o $(2).time \
+  poppy sim -f $(RTL_LIST) $(wildcard models/*.sv) $(BENCH_FILES) $(3) --top crd_tb --timescale 1ns/1ps \
+  --threads 4 --cache $(BUILD_DIR)/xsim $(1) +period_ns=0.952 > $(2) 2>&1; status=$$?; \
+  tail -n 3 $(2); cat $(2).time; test $$status -eq 0 && tail -n 1 $(2) | grep -qx 'BENCH PASS'
 
 # SCAN SHIFT SIMULATION
 # $(call simulate_scan,DIR): runs the scan bench on what scripts/scan_prepare.py wrote into DIR, and passes only
