@@ -27,10 +27,15 @@ check-proof:
 check-proof-fault:
 	$(MAKE) -C formal fault
 
-# Every output must be known once reset has acted, from an unknown start; the bench checks it in four states.
+# Every output must be known once reset has acted, from an unknown start. The bench checks the top's ports in
+# four states, and the channel monitor checks the ports of every channel.
+FOUR_STATE_MONITORS := tb/crd_tb_channel_x.sv
+FOUR_STATE_ARGS := +check_channel_x
 check-four-state:
-	$(call simulate4,+test=latency,$(BUILD_DIR)/xsim/latency.log)
-	$(call simulate4,+test=resets,$(BUILD_DIR)/xsim/resets.log)
+	$(call simulate4,+test=latency $(FOUR_STATE_ARGS),$(BUILD_DIR)/xsim/latency.log,$(FOUR_STATE_MONITORS))
+	@grep -q '^channel outputs checked' $(BUILD_DIR)/xsim/latency.log || { echo "the channel monitor did not run"; exit 1; }
+	$(call simulate4,+test=resets $(FOUR_STATE_ARGS),$(BUILD_DIR)/xsim/resets.log,$(FOUR_STATE_MONITORS))
+	@grep -q '^channel outputs checked' $(BUILD_DIR)/xsim/resets.log || { echo "the channel monitor did not run"; exit 1; }
 
 bench:
 	tb/run.sh $(BENCH_RUNS)
