@@ -3,7 +3,7 @@ BENCH_RUNS := "+test=workload" "+test=latency" "+test=reorder_split" "+test=dist
   "+test=errors" "+test=faults" "+test=backpressure" "+test=backpressure +seed=2 +reorder" \
   "+test=ring" "+test=resets" "+test=resets +seed=2" "+test=reset_sweep"
 BENCH_FILES := tb/crd_tb_pkg.sv tb/crd_tb_host.sv tb/crd_tb_east.sv tb/crd_tb_ring.sv tb/crd_tb.sv
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 4
 CHECKS := check-model check-adder check-proof check-proof-fault check-four-state \
   signoff-function-channel signoff-function-top \

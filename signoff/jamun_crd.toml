@@ -38,6 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk_core tree to the clk_ring tree"
+
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 [[timing.port]]
 name = "scan_*"
