@@ -147,12 +147,12 @@ report_worst_slack -max > $results/cts_tree_slack.rpt
 report_worst_slack -min >> $results/cts_tree_slack.rpt
 
 # SETUP REPAIR
-repair_timing -setup
+repair_timing_keeping_ports -setup
 
 # HOLD REPAIR
 # The fast corner binds, in both modes. Hold repair alone may use the delay cells.
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_keeping_ports -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 
 # LEGALIZATION

@@ -25,15 +25,12 @@ proc cell_states {} {
 }
 set routed_cells [cell_states]
 
-# The port buffers were kept from setup repair until now; here they may be sized.
-unset_dont_touch [get_cells -quiet {input* output*}]
-
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup -skip_buffer_removal -setup_margin $eco_setup_margin
+repair_timing_keeping_ports -setup -skip_buffer_removal -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+repair_timing_keeping_ports -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 set_dont_use [get_lib_cells $hold_cells]
 
 # LEGALIZATION

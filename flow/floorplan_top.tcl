@@ -52,8 +52,9 @@ foreach name $srams {
 cut_rows -halo_width_x $sram_pin_keepout -halo_width_y $sram_keepout
 
 # CHANNELS
-# One column between the strips, channel 0 to the north, all in the same orientation. Each sits on the
-# site and row grid, so the top's rows line up around it.
+# One column between the strips, channel 0 to the north, all in the same orientation. The placer moves
+# each from the site and row grid onto the routing tracks, so that its pins lie on the top's tracks; placed
+# exactly on the site grid, 10,786 of their pins had no access point for the router (DRT-0073).
 set channels [instances_of crd_channel]
 if {[llength $channels] != 4} {
   error "expected four channels, found [llength $channels]"
@@ -63,10 +64,13 @@ set channel_y {}
 for {set index 0} {$index < 4} {incr index} {
   set y [expr {$die_height - $band - ($index + 1) * $channel_height - $index * $gap}]
   set y [expr {$core_margin + round(($y - $core_margin) / 0.27) * 0.27}]
-  place_macro -macro_name [lindex $channels $index] -location [list $channel_x $y] -orientation R0 -exact
-  [$block findInst [lindex $channels $index]] setPlacementStatus FIRM
-  lappend channel_y $y
+  place_macro -macro_name [lindex $channels $index] -location [list $channel_x $y] -orientation R0
+  set channel [$block findInst [lindex $channels $index]]
+  $channel setPlacementStatus FIRM
+  lassign [$channel getLocation] x_placed y_placed
+  lappend channel_y [expr {$y_placed / double($dbu)}]
 }
+set channel_x [expr {$x_placed / double($dbu)}]
 
 # PINS
 # Completions on the west edge, each station's pins beside its own channel.

@@ -18,7 +18,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing_keeping_ports -setup
 
 # LEGALIZATION
 # Every supply pin, also those of cells added since the grid, must be on its net.

@@ -10,13 +10,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# Setup repair would otherwise take some of them out again and leave a port wired straight into logic.
-set port_buffers [get_cells -quiet {input* output*}]
-if {[llength $port_buffers] == 0} {
-  error "no port buffers found"
-}
-set_dont_touch $port_buffers
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

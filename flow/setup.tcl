@@ -34,3 +34,12 @@ foreach macro $sram_masters {
 foreach block $hard_blocks {
   read_liberty [file dirname $results]/$block/views/$block.$corner_name.lib
 }
+
+# Setup and hold repair with the port buffers held. Left free, repair took some of them out and wired a
+# port straight into logic; held for the whole flow, slew repair could not buffer their long nets either.
+proc repair_timing_keeping_ports {args} {
+  set port_buffers [get_cells -quiet {input* output*}]
+  set_dont_touch $port_buffers
+  repair_timing {*}$args
+  unset_dont_touch $port_buffers
+}
