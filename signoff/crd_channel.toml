@@ -51,6 +51,12 @@ to = ["u_ring_node.ring_out_data"]
 reason = "the core side holds its reply until the ring side has seen the synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ring_node.hold_wdata"]
+to = ["scan_out"]
+reason = "a scan chain ends on the ring node's held data; scan_out is read only in shift, where one clock drives both trees"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.hold_addr", "u_ring_node.hold_wdata", "u_ring_node.hold_write"]
 reason = "the ring side holds the access until the core side has seen the synchronized request"
