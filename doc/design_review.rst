@@ -61,22 +61,22 @@ First review
      - The channel's content does not fit its footprint at the planned density.
      - serious
      - Per-host queues dropped in favour of the lane skid buffers. The channels run at about 70% and the top's strips at about 40%, for 63% flat. The outline follows the synthesized areas at RTL freeze.
-     - placed channel run record (open)
+     - runs r11 (placed channel: utilization, legalization and slack before and after), r13 (bit slices, global route) and r15 (routed channel, repair on the routed layout)
    * - 10
      - With the east stations at mid-height, one cut of the east strip carries four buses and runs out of tracks.
      - serious
      - The merge chain runs south through the east strip, one merge point beside each channel, with the east stations at its southern end.
-     - top global route record with the east strip's congestion map (open)
+     - runs r14 and r16: the top's global routes, with the east strip's congestion by height from ``scripts/congestion_map.py``
    * - 11
      - The SRAM power density alone uses most of the IR share over a channel.
      - serious
      - The bump pitch and strap widths are derived from a power estimate, the drop is split 0.5% in a channel and 1.5% at the top, and the top's IR is checked at the trial placement.
-     - top IR analysis at the trial placement (open)
+     - sign-off's ``ir`` at the channel (passes) and at the top from bump points every 30 um on each rail (``scripts/bump_sources.py``); the trial-placement estimates are in runs r07 to r09
    * - 12
      - Hold repair on the 720 SRAM inputs per channel and on the scan chains exceeds 6% of cell area with buffers alone.
      - serious
-     - Hold repair may use the HB delay cells, the SRAM clock pins hang on the register tree, and no late ``wclk`` is used.
-     - hold-buffer tally by partition from the first layout with hold repair (open)
+     - Hold repair may use the HB delay cells and the SRAM clock pins hang on the register tree. Only the check bank's ``wclk`` is scheduled late (70 ps), for the check bytes that cross the channel.
+     - ``make signoff-hold`` (``scripts/hold_tally.py``) on the routed levels: 4.10% in the channel, 3.24% at the top, 3.95% in all
    * - 13
      - A first arrival added to +0.0 turns -0.0 into +0.0.
      - minor

@@ -74,11 +74,12 @@ crd_channel  ``placed.v``          da17075   as committed    equivalent  25.8 s 
 crd_channel  ``final.v`` (routed)  da17075   as committed    equivalent  26.4 s    1.79 GiB
 crd_channel  ``placed.v``          a739cd5   as committed    equivalent  32.4 s    1.76 GiB
 crd_channel  ``final.v`` (routed)  a739cd5   as committed    equivalent  27.6 s    1.77 GiB
+crd_channel  ``final.v`` (routed)  89bf717   as committed    equivalent  25.3 s    1.77 GiB
 jamun_crd    ``synth.v``           da17075   working copy 1  equivalent  18.3 s    1.67 GiB
 jamun_crd    ``placed.v``          da17075   as committed    equivalent  21.2 s    1.73 GiB
 jamun_crd    ``placed.v``          da17075   working copy 1  equivalent  21.1 s    1.70 GiB
 jamun_crd    ``placed.v``          a739cd5   working copy 2  no answer   970.6 s   1.92 GiB
-jamun_crd    ``final.v`` (routed)  none yet                  not run
+jamun_crd    ``final.v`` (routed)  89bf717   as committed    equivalent  16.7 s    1.70 GiB
 ===========  ====================  ========  ==============  ==========  ========  ===========
 
 The commands were::

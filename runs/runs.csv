@@ -17,3 +17,6 @@ r11,jamun_crd,RTL with hold queues,detailed placement,-11.6,-12.2,,not routed,no
 r12,jamun_crd,RTL with hold queues,"RTL simulation, workload with egress monitor",,,,not routed,not routed,
 r13,crd_channel,RTL with hold queues,global route (probe),0.0,0.0,,0 edges (1109 mm),not routed,19172
 r14,jamun_crd,RTL with hold queues,global route (probe),-38.4,-48.9,,0 edges (1336 mm),not routed,111393
+r15,crd_channel,RTL frozen (0b6a5a5),"routed, repaired, full sign-off",0.0,0.0,met,0 short edges,0,20073
+r16,jamun_crd,RTL frozen (0b6a5a5),global route (probes),,,,2830 tracks (best probe),not routed,
+r17,jamun_crd,RTL frozen (0b6a5a5),"routed, repaired, partial sign-off",-48.1,,met,4116 tracks,3370,112310
