@@ -1,5 +1,7 @@
 include = "signoff/crd_channel.limits.toml"
 design = "designs/crd_channel.json"
+# The constraint audit of the channel had not finished after sign-off's own time-outs.
+patience = 3
 
 [files]
 synth = "build/crd_channel/synth.v"

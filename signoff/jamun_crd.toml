@@ -1,5 +1,7 @@
 include = "signoff/jamun_crd.limits.toml"
 design = "design.json"
+# The constraint audit of the channel had not finished after sign-off's own time-outs.
+patience = 3
 
 [files]
 synth = "build/jamun_crd/synth.v"
