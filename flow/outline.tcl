@@ -1,7 +1,7 @@
 # DIE
 # The outline is W x 1.5W, and its core holds all cells and SRAMs of both levels at 63% flat utilization.
-# From synthesis, 4 x 16,562 um2 per channel (with the crossbar hold queues) plus 13,192 um2 at the top is
-# 79,441 um2, so the core needs 126,097 um2 and W comes to 289.9 um. The height is a whole number of rows
+# At RTL freeze synthesis gives 4 x 16,558.3 um2 per channel (with the crossbar hold queues) plus 13,218.5 um2
+# at the top, 79,451.7 um2, so the core needs 126,114 um2 and W comes to 289.96 um. The height is a whole number of rows
 # (0.27 um) and the width a whole number of sites (0.054 um).
 set die_width 289.980
 set die_height 434.970
