@@ -53,7 +53,7 @@ Channel, full run at commit ``21859f2`` (``signoff run signoff/crd_channel.toml 
     figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17422 wire_length_um=9.6132e+05 power_mw=93.572 period_ns=0.952 setup_slac
     SIGNOFF FAIL crd_channel (not signed off): 21 passed; failed: crossings, clocks, electrical, sdc, constrained, exceptions, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-Top, checks run on the r17 layout at commit ``89bf717`` (``signoff run signoff/jamun_crd.toml --only structure,crossings,placement,grid,routing,slack,electrical,clocks,power,ir,parasitics -j 4``), as far as it had run when this was written::
+Top, checks run on the r17 layout at commit ``89bf717`` (``signoff run signoff/jamun_crd.toml --only structure,crossings,placement,grid,routing,slack,electrical,clocks,power,ir,parasitics -j 4``), which ended with::
 
     PASS  placement    4 of 4 items passed, 66 s
     PASS  structure    7 of 7 items passed, 74 s
@@ -78,4 +78,5 @@ Top, checks run on the r17 layout at commit ``89bf717`` (``signoff run signoff/j
             fail rules/Corner_Spacing/M4: 7 in /var/cache/jamun-crd/build/signoff/jamun_crd_layout/routing/violations.txt: VDD and cpl1_data[208] at 3.247 274.605 um, VDD and cpl1_data[274] at 7.566 286.4
             fail rules/Corner_Spacing/M5: 44 in /var/cache/jamun-crd/build/signoff/jamun_crd_layout/routing/violations.txt: VDD and _039734_ at 131.754 428.875 um, VDD and net27364 at 118.794 428.875 um, 
             (8 more lines follow in the log; 37 of the 40 routing items failed)
-
+    PASS  clocks       13 of 13 items passed, 4034 s
+    SIGNOFF FAIL jamun_crd (not signed off): 7 passed; failed: routing, ir, slack, electrical
