@@ -74,7 +74,6 @@ dict for {name net} $changed_nets {
 puts "eco: [dict size $changed_nets] nets routed again"
 global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
 
-file delete $results/eco_summary.rpt
 set summary [open $results/eco_summary.rpt w]
 puts $summary "nets routed again [dict size $changed_nets]"
 close $summary

@@ -8,7 +8,7 @@ read_db $results/eco.odb
 
 # PARASITICS
 # The kit's rules hold a single model, so every corner takes model 0.
-define_process_corner -ext_model_index [dict get {SS 0 TT 0 FF 0} $corner] $corner_name
+define_process_corner -ext_model_index 0 $corner_name
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir $checks/spef
 write_spef $checks/spef/$level.$corner_name.spef

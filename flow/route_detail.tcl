@@ -16,4 +16,3 @@ check_placement -verbose
 # DATABASE
 # The database is written before any extraction, which would drop the router's patches.
 write_db $results/routed.odb
-write_def $results/routed.def
