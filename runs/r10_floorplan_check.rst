@@ -25,3 +25,23 @@ On the undamaged layouts of both levels it passes all items but the top's densit
 The chain trace follows buffers and inverters that repair placed on the chains, and the check was first
 wrong there: it stopped at a ``CKINVDC`` cell and reported 14,176 flops on no chain before that cell was
 added to the walk.
+
+East edge order, rewritten for the interleaved write data
+---------------------------------------------------------
+
+Since r16 the write data pins are interleaved by bit, and the east order item, which still wanted each
+write port's pins together, failed on the r17 placement. It now holds the edge to the specification's
+physical plan: read request ports in station order, then the write ports' valid, ready and header pins by
+port, then the data pins ``wr0_data[0]``, ``wr1_data[0]``, ``wr2_data[0]``, ``wr3_data[0]``,
+``wr0_data[1]`` and so on, north to south. On the top's placed DEF of r17 it passes (2,048 data pins, 0 out
+of order). With two pins of one bit swapped::
+
+  D=build/jamun_crd/placed.def
+  sed -e '/^    - wr0_data\[5\] + NET/,/FIXED/s/FIXED ( 289938 194220 )/FIXED ( 289938 194128 )/' \
+      -e '/^    - wr1_data\[5\] + NET/,/FIXED/s/FIXED ( 289945 194128 )/FIXED ( 289945 194220 )/' $D > bad.def
+  python3 scripts/check_floorplan.py --def bad.def jamun_crd
+
+it failed with::
+
+  FAIL jamun_crd east order: read requests, then write control by port, then write data interleaved by bit,
+       north to south; 2048 data pins, 2 out of order ['wr1_data[5]', 'wr0_data[5]']
