@@ -58,8 +58,9 @@ set_output_delay {*}$core_clock -max 480 $east_outputs
 set_output_delay {*}$core_clock -min 0 $east_outputs
 
 # Identity, resets and test, north edge
-# The channel's identity comes from tie cells at the top and never changes, so it arrives at time zero.
-set_input_delay {*}$core_clock -max 0 [get_ports {channel_id[*]}]
+# The channel's identity comes from tie cells at the top and never changes. It gets 100 ps, the delay of a
+# tie cell and its short wire to the pin, which keeps it timed without the half period of a registered hop.
+set_input_delay {*}$core_clock -max 100 [get_ports {channel_id[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {channel_id[*]}]
 set north_inputs [get_ports {core_rst_n scan_in[*]}]
 set_input_delay {*}$core_clock -max 480 $north_inputs

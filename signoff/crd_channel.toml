@@ -71,11 +71,11 @@ reason = "identity straps tied at the top, which never change"
 # PORT BUDGETS
 # The channel's budgets are its own, derived from the top's floorplan: every neighbour is a short hop across
 # a gap or into a strip, so each side of a registered port gets half the period.
-# The identity straps are tied at the top.
+# The identity straps are tied at the top, so they get the delay of a tie cell and its wire, 100 ps.
 [[timing.port]]
 name = "channel_id*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
