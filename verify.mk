@@ -28,14 +28,18 @@ check-proof-fault:
 	$(MAKE) -C formal fault
 
 # Every output must be known once reset has acted, from an unknown start. The bench checks the top's ports in
-# four states, and the channel monitor checks the ports of every channel.
-FOUR_STATE_MONITORS := tb/crd_tb_channel_x.sv
-FOUR_STATE_ARGS := +check_channel_x
+# four states, and the channel monitor checks the ports of every channel. The slot order monitor checks that no
+# release of a slot meets its unsuccessful report, on which the request generator's registered reports rely.
+FOUR_STATE_MONITORS := tb/crd_tb_channel_x.sv tb/crd_tb_slot_order.sv
+FOUR_STATE_ARGS := +check_channel_x +check_slot_order
 check-four-state:
 	$(call simulate4,+test=latency $(FOUR_STATE_ARGS),$(BUILD_DIR)/xsim/latency.log,$(FOUR_STATE_MONITORS))
 	@grep -q '^channel outputs checked' $(BUILD_DIR)/xsim/latency.log || { echo "the channel monitor did not run"; exit 1; }
 	$(call simulate4,+test=resets $(FOUR_STATE_ARGS),$(BUILD_DIR)/xsim/resets.log,$(FOUR_STATE_MONITORS))
 	@grep -q '^channel outputs checked' $(BUILD_DIR)/xsim/resets.log || { echo "the channel monitor did not run"; exit 1; }
+	@grep -q '^slot order checked from the first unsuccessful report' $(BUILD_DIR)/xsim/resets.log || { echo "the slot order monitor saw no unsuccessful report"; exit 1; }
+	$(call simulate4,+test=errors $(FOUR_STATE_ARGS),$(BUILD_DIR)/xsim/errors.log,$(FOUR_STATE_MONITORS))
+	@grep -q '^slot order checked from the first unsuccessful report' $(BUILD_DIR)/xsim/errors.log || { echo "the slot order monitor saw no unsuccessful report"; exit 1; }
 
 bench:
 	tb/run.sh $(BENCH_RUNS)

@@ -48,6 +48,27 @@ module crd_rg_slots (
     end
   end
 
+  // UNSUCCESSFUL COMPLETION REPORTS
+  // The west stations report from the far side of the die. Each report is registered once beside the
+  // slots, so that the path across the die ends on these 32 registers instead of reaching the logic of
+  // all 128 slots in one cycle. A report for a slot in use comes many cycles before that slot's release,
+  // since the error beats must still cross the channel and close the chunk; the four-state runs check
+  // that no release meets a report still in this register.
+  logic [3:0]  unsuccess_valid_q;
+  logic [27:0] unsuccess_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unsuccess_valid_q <= '0;
+    end else begin
+      unsuccess_valid_q <= unsuccess_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unsuccess_slot_q <= unsuccess_slot;
+  end
+
   // CANDIDATE SLOT
   // The candidate is chosen a cycle ahead to keep the search off the path from the allocation decision to the host queues.
   // It cannot go stale, because only an allocation clears a bit and the next allocation is for another channel.
@@ -108,7 +129,7 @@ module crd_rg_slots (
       always_comb begin
         unsuccess_hit = 1'b0;
         for (int w = 0; w < 4; w++) begin
-          if (unsuccess_valid[w] && (unsuccess_slot[7*w +: 7] == {2'(c), 5'(s)})) begin
+          if (unsuccess_valid_q[w] && (unsuccess_slot_q[7*w +: 7] == {2'(c), 5'(s)})) begin
             unsuccess_hit = 1'b1;
           end
         end
