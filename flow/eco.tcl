@@ -11,6 +11,10 @@ set block [ord::get_db_block]
 remove_fillers
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The port budgets count from the mean clock arrival, which the constraints find when they are read. Read
+# before extraction, they took it from the tree without wires: in r18 the reference pin was then 45 ps
+# earlier than the registers on the routed layout, and every output budget 45 ps too tight.
+read_modes
 with_output_to_variable before [list report_worst_slack -max -digits 2]
 with_output_to_variable before_hold [list report_worst_slack -min -digits 2]
 puts "before the repair: $before, $before_hold"
@@ -27,11 +31,16 @@ set routed_cells [cell_states]
 
 # REPAIR
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing_keeping_ports -setup -skip_buffer_removal -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing_keeping_ports -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 set_dont_use [get_lib_cells $hold_cells]
+# Setup and hold repair load nets and string buffers on them, which left six pins over the slew limit in
+# r15, so slew and load are repaired once more at the end.
+repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+restore_port_buffers
 
 # LEGALIZATION
 # Only new and resized cells move: every other cell is locked while the placer makes room.
@@ -91,6 +100,7 @@ write_db $results/eco.odb
 write_def $results/final.def
 write_verilog $results/final.v
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+file delete $results/eco_scenes.rpt
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   report_checks -path_delay min_max -scene $scene -format end >> $results/eco_scenes.rpt
 }

@@ -15,7 +15,7 @@ report_worst_slack -min >> $results/groute_before_repair.rpt
 global_route -start_incremental
 # Extraction gave slews up to a quarter over the estimate, on the scan_en tree above all, so repair keeps a
 # margin and also takes the nets that case analysis holds constant.
-repair_design -case_ports -slew_margin 25 -cap_margin 20
+repair_design_all_modes -slew_margin 25 -cap_margin 20
 repair_timing_keeping_ports -setup
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing_keeping_ports -hold -hold_margin $hold_margin

@@ -43,3 +43,81 @@ proc repair_timing_keeping_ports {args} {
   repair_timing {*}$args
   unset_dont_touch $port_buffers
 }
+
+# PORT BUFFERS, RESTORED
+# Timing-driven global placement rebuffers nets, port nets too, and then may leave a port that meets logic
+# with no buffer between (r15: up_out1_ready). Holding the port nets through it instead cost the channel
+# 45 ps of setup (r18). So after each global placement every input port whose net reaches a cell other than
+# a buffer or a hold delay cell gets a buffer of its own again, at its pin. Legalization follows in the same
+# stage or the next.
+proc restore_port_buffers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set restored {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk_core clk_ring scan_en}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set logic {}
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isOutputSignal] && ![string match BUF* $cell] && ![string match HB* $cell]} {
+        lappend logic $iterm
+      }
+    }
+    set index 0
+    while {[$block findInst input_restored$index] ne "NULL"} {
+      incr index
+    }
+    if {[$bterm getIoType] eq "INPUT" && [llength $logic] > 0} {
+      set buffer [odb::dbInst_create $block $master input_restored$index]
+      set inner [odb::dbNet_create $block net_input_restored$index]
+      foreach iterm $logic {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      continue
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend restored $name
+  }
+  puts "port buffers restored: [llength $restored] [lrange $restored 0 9]"
+  return $restored
+}
+
+# Timing-driven global placement, then the port buffers that it took away.
+proc global_placement_keeping_ports {args} {
+  global_placement {*}$args
+  restore_port_buffers
+}
+
+# Slew and load limits hold in every mode, also on the nets that a mode's case analysis holds constant:
+# the scan_en tree is constant in both modes, so the timer gave it no slew and repair left it alone, while
+# sign-off read up to 0.35 ns on it (r15). For slew and load repair the case analysis on scan_en is lifted
+# in every mode that the session has loaded, and set back after.
+proc repair_design_all_modes {args} {
+  set modes [dict create func 0 shift 1]
+  dict for {mode value} $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_design {*}$args
+  dict for {mode value} $modes {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+  set_scene func_slow
+}
