@@ -7,7 +7,7 @@ set sdc_file constraints/jamun_crd.func.sdc
 set core_margin 0.540                 ;# two rows clear of the die edge on every side
 set sram_pin_keepout 4.000            ;# west of each SRAM, where its pins leave on M4
 set sram_keepout 1.000                ;# other sides of the SRAMs
-set channel_keepout 0.540             ;# around each channel, so the top's rows stop short of its pins
+set channel_keepout 0.540             ;# around each channel: the top's rows, and its M5 and M6 straps, stop short of its pins
 set pin_layers_horizontal {M4 M6}     ;# west and east edges
 set pin_layers_vertical {M5}          ;# north edge; M7 is not needed for 113 pins
 set pin_corner_keepout 2.000
@@ -21,11 +21,15 @@ set tap_distance 25
 # and the M8/M9 mesh that the bumps feed (a bump every 30 um on each rail). The top has 1.5% of static
 # drop; with the kit's usual pitches it read 4.9% at placement, and each level of the grid had to be
 # about twice as dense to come under 1%: M5 and M6 as in the channels, M7 at 5 um and M8/M9 at 15 um.
+# Fed from the bumps, the routed top then read 1.51% on VDD in the east strip (r17). The strap model puts
+# 0.88% of the drop on M8 and M9, which carry no signals, so they get the widest strap that the kit allows
+# (2.0 um) every 10 um instead of 1.6 um every 15, 1.9 times the metal. Every third strap of a rail still
+# lies under a bump row 30 um apart.
 set grid_m5 {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.42}
 set grid_m6 {-width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.424}
 set grid_m7 {-width 0.544 -spacing 0.48 -pitch 5.0 -offset 1.0}
-set grid_m8 {-width 1.6 -spacing 5.9 -pitch 15.0 -offset 2.5}
-set grid_m9 {-width 1.6 -spacing 5.9 -pitch 15.0 -offset 2.5}
+set grid_m8 {-width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5}
+set grid_m9 {-width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5}
 
 # PLACEMENT
 set signal_layers M2-M7

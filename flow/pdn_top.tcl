@@ -28,7 +28,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # CHANNEL GRID
-define_pdn_grid -name channels -voltage_domains CORE -macro -cells $hard_blocks -orient {R0}
+# The top's M5 and M6 straps stop where its rows do, short of each channel. Run to the channel's edge, a VSS
+# strap on M5 stood 0.13 um from the west pins, and the router left about 1,000 spacing faults against it and
+# the channel's own obstruction at the pins of the west and north edges (r18).
+define_pdn_grid -name channels -voltage_domains CORE -macro -cells $hard_blocks -orient {R0} \
+  -halo [list $channel_keepout $channel_keepout $channel_keepout $channel_keepout]
 add_pdn_connect -grid channels -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM GRID
