@@ -131,6 +131,21 @@ for {set index 1} {$index < 4} {incr index} {
   $blockage setSoft
 }
 
+# BANDS
+# The bands north of channel 0 and south of channel 3 hold the tie cells of the lanes that end there, about
+# 1,050 in each, under the channels' edge pins. In r18 the placer also put some 450 cells of the merge chain,
+# the east stations and the in-flight table into the south band beside them, and all 531 faults that the
+# router left lay in that band. The bands over the channel column get soft blockages like the gaps, so the
+# placer keeps logic out and the ties, which repair places, still go in.
+set core [$block getCoreArea]
+set north_low [expr {round(([lindex $channel_y 0] + $channel_height) * $dbu)}]
+set south_high [expr {round([lindex $channel_y 3] * $dbu)}]
+foreach {y_low y_high} [list [$core yMin] $south_high $north_low [$core yMax]] {
+  set blockage [odb::dbBlockage_create $block [expr {round($channel_x * $dbu)}] $y_low \
+    [expr {round($channel_east * $dbu)}] $y_high]
+  $blockage setSoft
+}
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $channel_keepout -halo_width_y $channel_keepout
