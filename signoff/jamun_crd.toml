@@ -157,5 +157,5 @@ load_ff = 4
 # Written by scripts/bump_sources.py from the top's DEF: a bump every 30 um in both directions on each rail's
 # M9 straps, as the specification derives, rather than a feed over every strap.
 [power]
-sources.VDD = [["M9", 10.540, 15.531], ["M9", 10.540, 45.531], ["M9", 10.540, 75.531], ["M9", 10.540, 105.531], ["M9", 10.540, 135.531], ["M9", 10.540, 165.531], ["M9", 10.540, 195.531], ["M9", 10.540, 225.531], ["M9", 10.540, 255.531], ["M9", 10.540, 285.531], ["M9", 10.540, 315.531], ["M9", 10.540, 345.531], ["M9", 10.540, 375.531], ["M9", 10.540, 405.531], ["M9", 40.540, 15.531], ["M9", 40.540, 45.531], ["M9", 40.540, 75.531], ["M9", 40.540, 105.531], ["M9", 40.540, 135.531], ["M9", 40.540, 165.531], ["M9", 40.540, 195.531], ["M9", 40.540, 225.531], ["M9", 40.540, 255.531], ["M9", 40.540, 285.531], ["M9", 40.540, 315.531], ["M9", 40.540, 345.531], ["M9", 40.540, 375.531], ["M9", 40.540, 405.531], ["M9", 70.540, 15.531], ["M9", 70.540, 45.531], ["M9", 70.540, 75.531], ["M9", 70.540, 105.531], ["M9", 70.540, 135.531], ["M9", 70.540, 165.531], ["M9", 70.540, 195.531], ["M9", 70.540, 225.531], ["M9", 70.540, 255.531], ["M9", 70.540, 285.531], ["M9", 70.540, 315.531], ["M9", 70.540, 345.531], ["M9", 70.540, 375.531], ["M9", 70.540, 405.531], ["M9", 100.540, 15.531], ["M9", 100.540, 45.531], ["M9", 100.540, 75.531], ["M9", 100.540, 105.531], ["M9", 100.540, 135.531], ["M9", 100.540, 165.531], ["M9", 100.540, 195.531], ["M9", 100.540, 225.531], ["M9", 100.540, 255.531], ["M9", 100.540, 285.531], ["M9", 100.540, 315.531], ["M9", 100.540, 345.531], ["M9", 100.540, 375.531], ["M9", 100.540, 405.531], ["M9", 130.540, 15.531], ["M9", 130.540, 45.531], ["M9", 130.540, 75.531], ["M9", 130.540, 105.531], ["M9", 130.540, 135.531], ["M9", 130.540, 165.531], ["M9", 130.540, 195.531], ["M9", 130.540, 225.531], ["M9", 130.540, 255.531], ["M9", 130.540, 285.531], ["M9", 130.540, 315.531], ["M9", 130.540, 345.531], ["M9", 130.540, 375.531], ["M9", 130.540, 405.531], ["M9", 160.540, 15.531], ["M9", 160.540, 45.531], ["M9", 160.540, 75.531], ["M9", 160.540, 105.531], ["M9", 160.540, 135.531], ["M9", 160.540, 165.531], ["M9", 160.540, 195.531], ["M9", 160.540, 225.531], ["M9", 160.540, 255.531], ["M9", 160.540, 285.531], ["M9", 160.540, 315.531], ["M9", 160.540, 345.531], ["M9", 160.540, 375.531], ["M9", 160.540, 405.531], ["M9", 190.540, 15.531], ["M9", 190.540, 45.531], ["M9", 190.540, 75.531], ["M9", 190.540, 105.531], ["M9", 190.540, 135.531], ["M9", 190.540, 165.531], ["M9", 190.540, 195.531], ["M9", 190.540, 225.531], ["M9", 190.540, 255.531], ["M9", 190.540, 285.531], ["M9", 190.540, 315.531], ["M9", 190.540, 345.531], ["M9", 190.540, 375.531], ["M9", 190.540, 405.531], ["M9", 220.540, 15.531], ["M9", 220.540, 45.531], ["M9", 220.540, 75.531], ["M9", 220.540, 105.531], ["M9", 220.540, 135.531], ["M9", 220.540, 165.531], ["M9", 220.540, 195.531], ["M9", 220.540, 225.531], ["M9", 220.540, 255.531], ["M9", 220.540, 285.531], ["M9", 220.540, 315.531], ["M9", 220.540, 345.531], ["M9", 220.540, 375.531], ["M9", 220.540, 405.531], ["M9", 250.540, 15.531], ["M9", 250.540, 45.531], ["M9", 250.540, 75.531], ["M9", 250.540, 105.531], ["M9", 250.540, 135.531], ["M9", 250.540, 165.531], ["M9", 250.540, 195.531], ["M9", 250.540, 225.531], ["M9", 250.540, 255.531], ["M9", 250.540, 285.531], ["M9", 250.540, 315.531], ["M9", 250.540, 345.531], ["M9", 250.540, 375.531], ["M9", 250.540, 405.531], ["M9", 280.540, 15.531], ["M9", 280.540, 45.531], ["M9", 280.540, 75.531], ["M9", 280.540, 105.531], ["M9", 280.540, 135.531], ["M9", 280.540, 165.531], ["M9", 280.540, 195.531], ["M9", 280.540, 225.531], ["M9", 280.540, 255.531], ["M9", 280.540, 285.531], ["M9", 280.540, 315.531], ["M9", 280.540, 345.531], ["M9", 280.540, 375.531], ["M9", 280.540, 405.531]]
+sources.VDD = [["M9", 8.040, 15.531], ["M9", 8.040, 45.531], ["M9", 8.040, 75.531], ["M9", 8.040, 105.531], ["M9", 8.040, 135.531], ["M9", 8.040, 165.531], ["M9", 8.040, 195.531], ["M9", 8.040, 225.531], ["M9", 8.040, 255.531], ["M9", 8.040, 285.531], ["M9", 8.040, 315.531], ["M9", 8.040, 345.531], ["M9", 8.040, 375.531], ["M9", 8.040, 405.531], ["M9", 38.040, 15.531], ["M9", 38.040, 45.531], ["M9", 38.040, 75.531], ["M9", 38.040, 105.531], ["M9", 38.040, 135.531], ["M9", 38.040, 165.531], ["M9", 38.040, 195.531], ["M9", 38.040, 225.531], ["M9", 38.040, 255.531], ["M9", 38.040, 285.531], ["M9", 38.040, 315.531], ["M9", 38.040, 345.531], ["M9", 38.040, 375.531], ["M9", 38.040, 405.531], ["M9", 68.040, 15.531], ["M9", 68.040, 45.531], ["M9", 68.040, 75.531], ["M9", 68.040, 105.531], ["M9", 68.040, 135.531], ["M9", 68.040, 165.531], ["M9", 68.040, 195.531], ["M9", 68.040, 225.531], ["M9", 68.040, 255.531], ["M9", 68.040, 285.531], ["M9", 68.040, 315.531], ["M9", 68.040, 345.531], ["M9", 68.040, 375.531], ["M9", 68.040, 405.531], ["M9", 98.040, 15.531], ["M9", 98.040, 45.531], ["M9", 98.040, 75.531], ["M9", 98.040, 105.531], ["M9", 98.040, 135.531], ["M9", 98.040, 165.531], ["M9", 98.040, 195.531], ["M9", 98.040, 225.531], ["M9", 98.040, 255.531], ["M9", 98.040, 285.531], ["M9", 98.040, 315.531], ["M9", 98.040, 345.531], ["M9", 98.040, 375.531], ["M9", 98.040, 405.531], ["M9", 128.040, 15.531], ["M9", 128.040, 45.531], ["M9", 128.040, 75.531], ["M9", 128.040, 105.531], ["M9", 128.040, 135.531], ["M9", 128.040, 165.531], ["M9", 128.040, 195.531], ["M9", 128.040, 225.531], ["M9", 128.040, 255.531], ["M9", 128.040, 285.531], ["M9", 128.040, 315.531], ["M9", 128.040, 345.531], ["M9", 128.040, 375.531], ["M9", 128.040, 405.531], ["M9", 158.040, 15.531], ["M9", 158.040, 45.531], ["M9", 158.040, 75.531], ["M9", 158.040, 105.531], ["M9", 158.040, 135.531], ["M9", 158.040, 165.531], ["M9", 158.040, 195.531], ["M9", 158.040, 225.531], ["M9", 158.040, 255.531], ["M9", 158.040, 285.531], ["M9", 158.040, 315.531], ["M9", 158.040, 345.531], ["M9", 158.040, 375.531], ["M9", 158.040, 405.531], ["M9", 188.040, 15.531], ["M9", 188.040, 45.531], ["M9", 188.040, 75.531], ["M9", 188.040, 105.531], ["M9", 188.040, 135.531], ["M9", 188.040, 165.531], ["M9", 188.040, 195.531], ["M9", 188.040, 225.531], ["M9", 188.040, 255.531], ["M9", 188.040, 285.531], ["M9", 188.040, 315.531], ["M9", 188.040, 345.531], ["M9", 188.040, 375.531], ["M9", 188.040, 405.531], ["M9", 218.040, 15.531], ["M9", 218.040, 45.531], ["M9", 218.040, 75.531], ["M9", 218.040, 105.531], ["M9", 218.040, 135.531], ["M9", 218.040, 165.531], ["M9", 218.040, 195.531], ["M9", 218.040, 225.531], ["M9", 218.040, 255.531], ["M9", 218.040, 285.531], ["M9", 218.040, 315.531], ["M9", 218.040, 345.531], ["M9", 218.040, 375.531], ["M9", 218.040, 405.531], ["M9", 248.040, 15.531], ["M9", 248.040, 45.531], ["M9", 248.040, 75.531], ["M9", 248.040, 105.531], ["M9", 248.040, 135.531], ["M9", 248.040, 165.531], ["M9", 248.040, 195.531], ["M9", 248.040, 225.531], ["M9", 248.040, 255.531], ["M9", 248.040, 285.531], ["M9", 248.040, 315.531], ["M9", 248.040, 345.531], ["M9", 248.040, 375.531], ["M9", 248.040, 405.531], ["M9", 278.040, 15.531], ["M9", 278.040, 45.531], ["M9", 278.040, 75.531], ["M9", 278.040, 105.531], ["M9", 278.040, 135.531], ["M9", 278.040, 165.531], ["M9", 278.040, 195.531], ["M9", 278.040, 225.531], ["M9", 278.040, 255.531], ["M9", 278.040, 285.531], ["M9", 278.040, 315.531], ["M9", 278.040, 345.531], ["M9", 278.040, 375.531], ["M9", 278.040, 405.531]]
 sources.VSS = [["M9", 3.040, 15.531], ["M9", 3.040, 45.531], ["M9", 3.040, 75.531], ["M9", 3.040, 105.531], ["M9", 3.040, 135.531], ["M9", 3.040, 165.531], ["M9", 3.040, 195.531], ["M9", 3.040, 225.531], ["M9", 3.040, 255.531], ["M9", 3.040, 285.531], ["M9", 3.040, 315.531], ["M9", 3.040, 345.531], ["M9", 3.040, 375.531], ["M9", 3.040, 405.531], ["M9", 33.040, 15.531], ["M9", 33.040, 45.531], ["M9", 33.040, 75.531], ["M9", 33.040, 105.531], ["M9", 33.040, 135.531], ["M9", 33.040, 165.531], ["M9", 33.040, 195.531], ["M9", 33.040, 225.531], ["M9", 33.040, 255.531], ["M9", 33.040, 285.531], ["M9", 33.040, 315.531], ["M9", 33.040, 345.531], ["M9", 33.040, 375.531], ["M9", 33.040, 405.531], ["M9", 63.040, 15.531], ["M9", 63.040, 45.531], ["M9", 63.040, 75.531], ["M9", 63.040, 105.531], ["M9", 63.040, 135.531], ["M9", 63.040, 165.531], ["M9", 63.040, 195.531], ["M9", 63.040, 225.531], ["M9", 63.040, 255.531], ["M9", 63.040, 285.531], ["M9", 63.040, 315.531], ["M9", 63.040, 345.531], ["M9", 63.040, 375.531], ["M9", 63.040, 405.531], ["M9", 93.040, 15.531], ["M9", 93.040, 45.531], ["M9", 93.040, 75.531], ["M9", 93.040, 105.531], ["M9", 93.040, 135.531], ["M9", 93.040, 165.531], ["M9", 93.040, 195.531], ["M9", 93.040, 225.531], ["M9", 93.040, 255.531], ["M9", 93.040, 285.531], ["M9", 93.040, 315.531], ["M9", 93.040, 345.531], ["M9", 93.040, 375.531], ["M9", 93.040, 405.531], ["M9", 123.040, 15.531], ["M9", 123.040, 45.531], ["M9", 123.040, 75.531], ["M9", 123.040, 105.531], ["M9", 123.040, 135.531], ["M9", 123.040, 165.531], ["M9", 123.040, 195.531], ["M9", 123.040, 225.531], ["M9", 123.040, 255.531], ["M9", 123.040, 285.531], ["M9", 123.040, 315.531], ["M9", 123.040, 345.531], ["M9", 123.040, 375.531], ["M9", 123.040, 405.531], ["M9", 153.040, 15.531], ["M9", 153.040, 45.531], ["M9", 153.040, 75.531], ["M9", 153.040, 105.531], ["M9", 153.040, 135.531], ["M9", 153.040, 165.531], ["M9", 153.040, 195.531], ["M9", 153.040, 225.531], ["M9", 153.040, 255.531], ["M9", 153.040, 285.531], ["M9", 153.040, 315.531], ["M9", 153.040, 345.531], ["M9", 153.040, 375.531], ["M9", 153.040, 405.531], ["M9", 183.040, 15.531], ["M9", 183.040, 45.531], ["M9", 183.040, 75.531], ["M9", 183.040, 105.531], ["M9", 183.040, 135.531], ["M9", 183.040, 165.531], ["M9", 183.040, 195.531], ["M9", 183.040, 225.531], ["M9", 183.040, 255.531], ["M9", 183.040, 285.531], ["M9", 183.040, 315.531], ["M9", 183.040, 345.531], ["M9", 183.040, 375.531], ["M9", 183.040, 405.531], ["M9", 213.040, 15.531], ["M9", 213.040, 45.531], ["M9", 213.040, 75.531], ["M9", 213.040, 105.531], ["M9", 213.040, 135.531], ["M9", 213.040, 165.531], ["M9", 213.040, 195.531], ["M9", 213.040, 225.531], ["M9", 213.040, 255.531], ["M9", 213.040, 285.531], ["M9", 213.040, 315.531], ["M9", 213.040, 345.531], ["M9", 213.040, 375.531], ["M9", 213.040, 405.531], ["M9", 243.040, 15.531], ["M9", 243.040, 45.531], ["M9", 243.040, 75.531], ["M9", 243.040, 105.531], ["M9", 243.040, 135.531], ["M9", 243.040, 165.531], ["M9", 243.040, 195.531], ["M9", 243.040, 225.531], ["M9", 243.040, 255.531], ["M9", 243.040, 285.531], ["M9", 243.040, 315.531], ["M9", 243.040, 345.531], ["M9", 243.040, 375.531], ["M9", 243.040, 405.531], ["M9", 273.040, 15.531], ["M9", 273.040, 45.531], ["M9", 273.040, 75.531], ["M9", 273.040, 105.531], ["M9", 273.040, 135.531], ["M9", 273.040, 165.531], ["M9", 273.040, 195.531], ["M9", 273.040, 225.531], ["M9", 273.040, 255.531], ["M9", 273.040, 285.531], ["M9", 273.040, 315.531], ["M9", 273.040, 345.531], ["M9", 273.040, 375.531], ["M9", 273.040, 405.531]]
