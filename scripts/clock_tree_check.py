@@ -80,8 +80,11 @@ def measure(clocks, schedule, limits, judged, lines):
     for clock, arrivals in sorted(clocks.items()):
         scheduled = {}
         for pin in arrivals:
+            # The schedule names pins inside the partition that it was made for, so a pin of a partition
+            # instance at the top matches it by its name within that instance too.
+            names = [pin] + ([pin.split("/", 1)[1]] if pin.count("/") > 1 else [])
             for pattern, offset, _ in schedule:
-                if fnmatchcase(pin, pattern):
+                if any(fnmatchcase(name, pattern) for name in names):
                     scheduled[pin] = (pattern, offset)
                     matched[pattern].append(pin)
                     break
