@@ -61,12 +61,12 @@ First review
      - The channel's content does not fit its footprint at the planned density.
      - serious
      - Per-host queues dropped in favour of the lane skid buffers. The channels run at about 70% and the top's strips at about 40%, for 63% flat. The outline follows the synthesized areas at RTL freeze.
-     - runs r11 (placed channel: utilization, legalization and slack before and after), r13 (bit slices, global route) and r15 (routed channel, repair on the routed layout)
+     - runs r11 (placed channel: utilization, legalization and slack before and after), r13 (bit slices, global route), r15 (routed channel, repair on the routed layout) and r18 (the routed channel's slack moves by over 100 ps between layouts that differ in no critical path, at 85% of its free area)
    * - 10
      - With the east stations at mid-height, one cut of the east strip carries four buses and runs out of tracks.
      - serious
      - The merge chain runs south through the east strip, one merge point beside each channel, with the east stations at its southern end.
-     - runs r14 and r16: the top's global routes, with the east strip's congestion by height from ``scripts/congestion_map.py``
+     - runs r14 and r16: the top's global routes, with the east strip's congestion by height from ``scripts/congestion_map.py``; run r19: the top routed without router faults
    * - 11
      - The SRAM power density alone uses most of the IR share over a channel.
      - serious
@@ -76,7 +76,7 @@ First review
      - Hold repair on the 720 SRAM inputs per channel and on the scan chains exceeds 6% of cell area with buffers alone.
      - serious
      - Hold repair may use the HB delay cells and the SRAM clock pins hang on the register tree. Only the check bank's ``wclk`` is scheduled late (70 ps), for the check bytes that cross the channel.
-     - ``make signoff-hold`` (``scripts/hold_tally.py``) on the routed levels: 4.10% in the channel, 3.24% at the top, 3.95% in all
+     - ``make signoff-hold`` (``scripts/hold_tally.py``) on the routed levels of r18 and r19: 4.73% in the channel, 5.53% at the top, 4.87% in all
    * - 13
      - A first arrival added to +0.0 turns -0.0 into +0.0.
      - minor

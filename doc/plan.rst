@@ -175,7 +175,7 @@ A channel's data path is cut into nine bit slices across its width, (235.98 - 2 
 
 The east strip holds the merge chain, the request generator and the east stations at the chain's south end. The request generator's four SRAMs are stacked against the east edge in the north of the strip, the two 256x64 queue macros first and the two 128x64 window macros nearest the read request pins. The stack runs from the north band down to y = 295.49 um (two 42 um and two 21.6 um macros, 2 um apart), with the pins facing west into the strip. The west strip holds the four west stations, each beside its own channel. The north band holds ring node 0, the reset synchronizers and the north pins, and the south band the ring's return from channel 3. SRAMs stay in orientation N or FN, so that their pins stay on M4 at a vertical edge.
 
-The gaps carry the straight lane hops on M3 and M5. Logic placed in a gap pulls its wires sideways over the channels, where the top has no horizontal track below M8, so every gap is covered by a soft placement blockage. The placer leaves the gaps empty, and repair can still put repeaters there for the few nets that cross the die (run r14). The top is placed at a density of 0.80, near the strips' own fill.
+The gaps carry the straight lane hops on M3 and M5. Logic placed in a gap pulls its wires sideways over the channels, where the top has no horizontal track below M8, so every gap is covered by a soft placement blockage. The placer leaves the gaps empty, and repair can still put repeaters there for the few nets that cross the die (run r14). The bands north of channel 0 and south of channel 3 are held the same way over the channel column: each holds about 1,050 tie cells of the lanes that end there, and logic that the placer had put beside them left the router's last faults (run r19). The top's M5 and M6 power straps stop at the channels' row keep-out, 0.54 um from their edges, so that the wires to the edge pins have room (run r19). The top is placed at a density of 0.80, near the strips' own fill.
 
 Pins
 ~~~~
@@ -244,19 +244,19 @@ block          4 x 66 + 37, about 0.48 A per rail                          301
 
 The 1.1 fJ is the flop's own clock energy in the kit's tables (about 0.5 fJ a cycle) plus 1.5 fF of clock pin, wire and tree buffer per flop at 0.63 V (0.6 fJ). The 0.9 fJ is about 1 fF of pin and wire per output (0.4 fJ) plus 0.5 fJ of internal energy. The top's cells are taken at the channel's cell power density, (25 + 14) mW over 14,085 um2, or 2.8 mW per 1,000 um2. Counted like the channel instead, the top's own 20,422 registers and 76,527 cells (run r09) give 40 mW, about 1% more for the block. Over a channel the estimate gives 66 mW / 0.0238 mm2 = 2.8 W/mm2, or 4.4 uA/um2, and we size the whole grid for it.
 
-Each rail gets a feed point every 30 um in both directions on its M9 straps. The top's M8 and M9 straps are 1.6 um wide, one per rail every 15 um, and its M7 straps of 0.544 um, one per rail every 5 um, land on the channels' M6 straps. Both levels have M5 straps of 0.12 um every 1.08 um and M6 straps of 0.288 um every 2.16 um. Only one M8 and M9 crossing in four is a feed, so an M8 strap between two feed rows passes its current to the fed M9 straps, at the middle of their 30 um segments. We put all of it on the fed M9 strap, which is pessimistic. A strap segment fed at both ends drops I R / 8 when loaded evenly, and I R / 4 under a load I at its middle.
+Each rail gets a feed point every 30 um in both directions on its M9 straps. The top's M8 and M9 straps are 2.0 um wide, the widest that the kit allows, one per rail every 10 um, and its M7 straps of 0.544 um, one per rail every 5 um, land on the channels' M6 straps. Both levels have M5 straps of 0.12 um every 1.08 um and M6 straps of 0.288 um every 2.16 um. Every third M8 and M9 strap of a rail lies on a bump row or column, so one crossing in nine is a feed, and the two M8 straps between two feed rows pass their current to the fed M9 straps, a third of the way along their 30 um segments. We put all of it on the fed M9 strap, which is pessimistic. A strap segment fed at both ends drops I R / 8 when loaded evenly, and I R / 3 under two loads I at its thirds.
 
 ===================  ===============================================  =======  =======  ======
 Segment              Current                                          R        Drop     Share
 ===================  ===============================================  =======  =======  ======
-top M8, 30 um        4.4 uA/um2 x 15 x 30 um = 1.98 mA, even          7.5 ohm  1.86 mV  0.29%
-top M9, 30 um        1.98 mA from an unfed M8 strap, at the middle    7.5 ohm  3.71 mV  0.59%
+top M8, 30 um        4.4 uA/um2 x 10 x 30 um = 1.32 mA, even          6.0 ohm  0.99 mV  0.16%
+top M9, 30 um        1.32 mA from each of two unfed M8 straps         6.0 ohm  2.64 mV  0.42%
 top M7, 15 um        4.4 uA/um2 x 5 x 15 um = 0.33 mA, even           11 ohm   0.45 mV  0.07%
 channel M6, 5 um     4.4 uA/um2 x 2.16 x 5 um = 0.048 mA, even        6.5 ohm  0.04 mV  0.01%
 channel M5, 2.16 um  4.4 uA/um2 x 1.08 x 2.16 um = 0.010 mA, even     8.5 ohm  0.01 mV  <0.01%
 ===================  ===============================================  =======  =======  ======
 
-Resistances are 0.4 ohm a square on M7 to M9 (the kit's value for M7 and the sign-off command's for M9, which we take for M8 too) and the kit's per-micron values on M5 and M6. With point feeds the top's straps come to 6.0 mV, 0.96% against 1.5%.
+Resistances are 0.4 ohm a square on M7 to M9 (the kit's value for M7 and the sign-off command's for M9, which we take for M8 too) and the kit's per-micron values on M5 and M6. With point feeds the top's straps come to 4.1 mV, 0.66% against 1.5%. With the first grid of the plan, M8 and M9 at 1.6 um every 15 um, they came to 6.0 mV (0.96%), and the routed top read 1.51% on VDD (run r17); the wider and denser M8 and M9 came from that (run r19).
 
 The strap model leaves out the cell rails and the M5 and M6 straps of the strips, where the placed top found most of its drop. With the kit's usual pitches, which were this plan's first grid, the top read 4.9% on VDD even when fed over every M9 strap. Making one level about twice as dense helped little on its own (M8 and M9 at 15 um read 2.14%), so every level of the grid went to about twice its density (runs r07 and r08). The flow's grid then read 0.66% on VDD and 0.61% on VSS at the top (run r09, on the smaller outline of run r06, fed over every M9 strap and without the channels' current). The top's drop from feed points 30 um apart, with the channels' current, is not measured.
 

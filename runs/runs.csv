@@ -20,3 +20,5 @@ r14,jamun_crd,RTL with hold queues,global route (probe),-38.4,-48.9,,0 edges (13
 r15,crd_channel,RTL frozen (0b6a5a5),"routed, repaired, full sign-off",0.0,0.0,met,0 short edges,0,20073
 r16,jamun_crd,RTL frozen (0b6a5a5),global route (probes),,,,2830 tracks (best probe),not routed,
 r17,jamun_crd,RTL frozen (0b6a5a5),"routed, repaired, partial sign-off",-48.1,,met,4116 tracks,3370,112310
+r18,crd_channel,RTL frozen (0b6a5a5),"routed, repaired, full sign-off",-15.3,-22.0,3.1,5928 tracks (6 short edges),0,20284
+r19,jamun_crd,top RTL after freeze (4c873de),"routed, repaired, sign-off without the constraint audit",-19.9,-57.9,met,438 tracks (38 short edges),0,112751
