@@ -1,82 +1,117 @@
 Sign-off report excerpts
 ========================
 
-Channel, full run at commit ``21859f2`` (``signoff run signoff/crd_channel.toml -j 4 --out build/signoff/crd_channel``)::
+Channel, layout r18, full run with ``--record`` at commit ``acf6fbe``
+(``signoff run signoff/crd_channel.toml --record -j 4 --out build/signoff/crd_channel``). Lines are cut at
+200 characters. The items of exceptions, clocks, constrained, sdc and record failed only on pending rows
+that had nothing left to hold; those rows are gone. ``electrical`` was OPEN under its row::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 45 s
-    PASS  size         2 of 2 items passed, 54 s
-    PASS  grid         7 of 7 items passed, 60 s
-    PASS  design       14 of 14 items passed, 60 s
-    PASS  structure    7 of 7 items passed, 70 s
-    PASS  macros       7 of 7 items passed, 448 s
-    PASS  equiv        6 of 6 items passed, 453 s
-    PASS  lvs          7 of 7 items passed, 468 s
-    FAIL  crossings    6 of 7 items passed, 1006 s
-            fail qualified/u_ring_node.hold_addr: scan_out[2] takes u_ring_node.hold_wdata with no select, enable or clock gate that follows from a listed synchroniser out of clk_ring (data that is only f
-    PASS  parasitics   3 of 3 items passed, 1515 s
-    FAIL  electrical   6 of 13 items passed, 1515 s
-            fail slew/func/SS: 47 pins over; worst _162921_/A2 0.3984 ns (at most 0.32), _162921_/A3 0.3984 ns (at most 0.32)
-            fail slew/func/TT: 6 pins over; worst _162921_/A2 0.3446 ns (at most 0.32), _162921_/A3 0.3446 ns (at most 0.32)
-            fail slew/func/FF: 3 pins over; worst _162921_/A2 0.3224 ns (at most 0.32), _162921_/A3 0.3224 ns (at most 0.32)
-            fail slew/shift/SS: 47 pins over; worst _162921_/A2 0.3984 ns (at most 0.32), _162921_/A3 0.3984 ns (at most 0.32)
-            fail slew/shift/TT: 6 pins over; worst _162921_/A2 0.3446 ns (at most 0.32), _162921_/A3 0.3446 ns (at most 0.32)
-            fail slew/shift/FF: 3 pins over; worst _162921_/A2 0.3224 ns (at most 0.32), _162921_/A3 0.3224 ns (at most 0.32)
-            fail port_buffers: 1 ports meet logic with no buffer or pad between: up_out1_ready
-    PASS  slack        36 of 36 items passed, 1520 s
-    PASS  corners      11 of 11 items passed, 1520 s
-    PASS  power        4 of 4 items passed, 1577 s
-    PASS  rtl          7 of 7 items passed, 1583 s
-    PASS  bench        16 of 16 items passed, 1748 s
-    PASS  ir           2 of 2 items passed, 1836 s
-    PASS  coverage     3 of 3 items passed, 1994 s
-    PASS  routing      5 of 5 items passed, 2817 s
-    PASS  drc          3 of 3 items passed, 3472 s
-    PASS  gatesim      24 of 24 items passed, 3665 s
-    PASS  mutants      2 of 2 items passed, 4325 s
-    ERROR sdc          0 of 1 items passed, 5169 s
-            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/jamun-crd/build/signoff/crd_channel/timing/func/SS/audit.log
-    ERROR exceptions   0 of 1 items passed, 5169 s
-            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/jamun-crd/build/signoff/crd_channel/timing/func/SS/audit.log
-    ERROR clocks       0 of 1 items passed, 5169 s
-            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/jamun-crd/build/signoff/crd_channel/timing/func/SS/audit.log
-    ERROR constrained  0 of 1 items passed, 5169 s
-            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/jamun-crd/build/signoff/crd_channel/timing/func/SS/audit.log
+    PASS  placement    4 of 4 items passed, 55 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 70 s
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  lvs          7 of 7 items passed, 366 s
+    PASS  equiv        6 of 6 items passed, 438 s
+    PASS  crossings    8 of 8 items passed, 543 s
+    PASS  macros       7 of 7 items passed, 1064 s
+    PASS  rtl          7 of 7 items passed, 1066 s
+    PASS  bench        16 of 16 items passed, 1575 s
+    PASS  parasitics   3 of 3 items passed, 2115 s
+    OPEN  electrical   11 of 13 items passed, 2120 s
+            fail slew/func/SS: 8 pins over; worst load_slew43505/A 0.3875 ns (at most 0.32), rebuffer33251/A 0.3834 ns (at most 0.32) [open: 47 pins over the 0.32 ns slew limit at SS after the repair on t
+            fail slew/shift/SS: 8 pins over; worst load_slew43505/A 0.3875 ns (at most 0.32), rebuffer33251/A 0.3834 ns (at most 0.32) [open: 47 pins over the 0.32 ns slew limit at SS after the repair on 
+    FAIL  slack        34 of 36 items passed, 2123 s
+            fail setup/func/SS: -0.00625 ns (at least 0), u_accumulator.g_sram[8].u_sram.u_macro/rdata_out[2] to u_table.poison_q[43]$_SDFFE_PP0P_/D; 2 of 43688 endpoints miss, by 0.006697 ns in all
+            fail output_setup/func/SS: -0.015291 ns (at least 0), u_egress.out_entry[1]$_DFFE_PP_/QN to eg_beat[1]; 1 of 2688 endpoints miss, by 0.01529 ns in all
+    PASS  corners      11 of 11 items passed, 2123 s
+    PASS  routing      5 of 5 items passed, 2255 s
+    PASS  coverage     3 of 3 items passed, 2265 s
+    PASS  power        4 of 4 items passed, 2499 s
+    PASS  ir           2 of 2 items passed, 2784 s
+    PASS  drc          3 of 3 items passed, 3333 s
+    PASS  gatesim      24 of 24 items passed, 3483 s
+    PASS  mutants      2 of 2 items passed, 4070 s
+    FAIL  exceptions   3 of 4 items passed, 6885 s
+            fail pending/*: nothing fails under the pending row crd_channel:exceptions: remove the row
+    FAIL  clocks       13 of 14 items passed, 6891 s
+            fail pending/*: nothing fails under the pending row crd_channel:clocks: remove the row
+    FAIL  constrained  19 of 20 items passed, 6891 s
+            fail pending/*: nothing fails under the pending row crd_channel:constrained: remove the row
+    FAIL  sdc          21 of 22 items passed, 6895 s
+            fail pending/*: nothing fails under the pending row crd_channel:sdc: remove the row
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for crd_channel: run once with --record, and commit it
-    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17422 wire_length_um=9.6132e+05 power_mw=93.572 period_ns=0.952 setup_slac
-    SIGNOFF FAIL crd_channel (not signed off): 21 passed; failed: crossings, clocks, electrical, sdc, constrained, exceptions, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row crd_channel:record: remove the row
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17633 wire_length_um=9.8222e+05 power_mw=94.416 period_ns=0.952 setup_slac
+    SIGNOFF FAIL crd_channel (not signed off): 21 passed; failed: slack, clocks, sdc, constrained, exceptions, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-Top, checks run on the r17 layout at commit ``89bf717`` (``signoff run signoff/jamun_crd.toml --only structure,crossings,placement,grid,routing,slack,electrical,clocks,power,ir,parasitics -j 4``), which ended with::
+Top, layout r19, at commit ``acf6fbe``: ``signoff run signoff/jamun_crd.toml --only`` with every check but
+sdc, exceptions, constrained and record, ``-j 4 --out build/signoff/jamun_crd_r19``. The run was killed by
+the kernel for want of memory after ``power`` (19.5 GB, beside a second run of the constraint audit that
+was started next to it and then stopped); lvs failed only on its pending row, which is gone::
 
-    PASS  placement    4 of 4 items passed, 66 s
-    PASS  structure    7 of 7 items passed, 74 s
-    PASS  crossings    10 of 10 items passed, 141 s
-    PASS  grid         7 of 7 items passed, 377 s
-    PASS  parasitics   3 of 3 items passed, 628 s
-    FAIL  electrical   7 of 13 items passed, 628 s
-            fail slew/func/SS: 316 pins over; worst u_channel3/eg_beat[121] 0.5851 ns (at most 0.32), wire49057/A 0.5851 ns (at most 0.32)
-            fail slew/func/TT: 202 pins over; worst u_channel3/eg_beat[121] 0.5486 ns (at most 0.32), wire49057/A 0.5486 ns (at most 0.32)
-            fail slew/func/FF: 178 pins over; worst u_channel3/eg_beat[121] 0.5293 ns (at most 0.32), wire49057/A 0.5293 ns (at most 0.32)
-            fail slew/shift/SS: 316 pins over; worst u_channel3/eg_beat[121] 0.5851 ns (at most 0.32), wire49057/A 0.5851 ns (at most 0.32)
-            fail slew/shift/TT: 202 pins over; worst u_channel3/eg_beat[121] 0.5486 ns (at most 0.32), wire49057/A 0.5486 ns (at most 0.32)
-            fail slew/shift/FF: 178 pins over; worst u_channel3/eg_beat[121] 0.5293 ns (at most 0.32), wire49057/A 0.5293 ns (at most 0.32)
-    FAIL  slack        35 of 36 items passed, 629 s
-            fail setup/func/SS: -0.048119 ns (at least 0), u_west0.unsuccess_slot[6]$_DFF_P_/QN to u_request_gen.u_slots.g_channel[2].g_slot[21].free_bit$_DFFE_PP_/D; 643 of 49825 endpoints miss, by 4.483
-    PASS  power        4 of 4 items passed, 964 s
-    FAIL  ir           1 of 2 items passed, 1309 s
-            fail drop/VDD: 1.5106 % (at most 1.5), 10.6 mV at u_request_gen.u_window_high.u_macro (281.06, 329.904)
-    FAIL  routing      3 of 40 items passed, 1550 s
-            fail rules/Corner_Spacing/M2: 7 in /var/cache/jamun-crd/build/signoff/jamun_crd_layout/routing/violations.txt: _002606_ and cpl1_data[313] at 1.179 276.309 um, _032633_ and net775 at 5.895 283
-            fail rules/Corner_Spacing/M3: 8 in /var/cache/jamun-crd/build/signoff/jamun_crd_layout/routing/violations.txt: _032636_ and _077023_ at 11.043 282.897 um, _054200_ and net33032 at 10.467 306.2
-            fail rules/Corner_Spacing/M4: 7 in /var/cache/jamun-crd/build/signoff/jamun_crd_layout/routing/violations.txt: VDD and cpl1_data[208] at 3.247 274.605 um, VDD and cpl1_data[274] at 7.566 286.4
-            fail rules/Corner_Spacing/M5: 44 in /var/cache/jamun-crd/build/signoff/jamun_crd_layout/routing/violations.txt: VDD and _039734_ at 131.754 428.875 um, VDD and net27364 at 118.794 428.875 um, 
-            (8 more lines follow in the log; 37 of the 40 routing items failed)
-    PASS  clocks       13 of 13 items passed, 4034 s
-    SIGNOFF FAIL jamun_crd (not signed off): 7 passed; failed: routing, ir, slack, electrical
+    signoff 1.6d: jamun_crd (block, asap7); logs in /var/cache/jamun-crd/build/signoff/jamun_crd_r19
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 54 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 63 s
+    PASS  design       14 of 14 items passed, 83 s
+    PASS  placement    4 of 4 items passed, 142 s
+    PASS  crossings    10 of 10 items passed, 152 s
+    PASS  equiv        6 of 6 items passed, 195 s
+    PASS  grid         7 of 7 items passed, 311 s
+    PASS  bench        16 of 16 items passed, 762 s
+    PASS  rtl          6 of 6 items passed, 793 s
+    PASS  parasitics   3 of 3 items passed, 965 s
+    OPEN  electrical   7 of 13 items passed, 967 s
+            fail slew/func/SS: 460 pins over; worst u_channel2/eg_beat[185] 0.7351 ns (at most 0.32), wire53670/A 0.7351 ns (at most 0.32) [open: 316 pins over the 0.32 ns slew limit at SS, worst on chann
+            fail slew/func/TT: 292 pins over; worst u_channel2/eg_beat[185] 0.6941 ns (at most 0.32), wire53670/A 0.6941 ns (at most 0.32) [open: 316 pins over the 0.32 ns slew limit at SS, worst on chann
+            fail slew/func/FF: 278 pins over; worst u_channel2/eg_beat[185] 0.6723 ns (at most 0.32), wire53670/A 0.6723 ns (at most 0.32) [open: 316 pins over the 0.32 ns slew limit at SS, worst on chann
+            fail slew/shift/SS: 460 pins over; worst u_channel2/eg_beat[185] 0.7351 ns (at most 0.32), wire53670/A 0.7351 ns (at most 0.32) [open: 316 pins over the 0.32 ns slew limit at SS, worst on chan
+            fail slew/shift/TT: 292 pins over; worst u_channel2/eg_beat[185] 0.6941 ns (at most 0.32), wire53670/A 0.6941 ns (at most 0.32) [open: 316 pins over the 0.32 ns slew limit at SS, worst on chan
+            fail slew/shift/FF: 278 pins over; worst u_channel2/eg_beat[185] 0.6723 ns (at most 0.32), wire53670/A 0.6723 ns (at most 0.32) [open: 316 pins over the 0.32 ns slew limit at SS, worst on chan
+    OPEN  slack        34 of 36 items passed, 972 s
+            fail setup/func/SS: -0.01992 ns (at least 0), u_channel1/eg_beat[185] to u_merge1.g_skid.u_skid.entry[720]$_DFFE_PP_/D; 4 of 49889 endpoints miss, by 0.05789 ns in all [open: setup -48.1 ps at
+            fail min_period/func/SS: -0.02626 ns (at least 0), u_channel0/clk_core; 4 of 4 endpoints miss, by 0.105 ns in all [open: setup -48.1 ps at SS on 643 endpoints, worst from u_west0.unsuccess_slo
+    PASS  corners      11 of 11 items passed, 977 s
+    PASS  coverage     3 of 3 items passed, 1058 s
+    PASS  macros       15 of 15 items passed, 1214 s
+    FAIL  lvs          7 of 8 items passed, 1505 s
+            fail pending/*: nothing fails under the pending row jamun_crd:lvs: remove the row
+    PASS  power        4 of 4 items passed, 1767 s
+
+The checks that the killed run had not reached, at the same commit
+(``--only routing,ir,drc,gatesim,mutants -j 4 --out build/signoff/jamun_crd_r19b``)::
+
+    FAIL  routing      5 of 6 items passed, 1737 s
+            fail pending/*: nothing fails under the pending row jamun_crd:routing: remove the row
+
+Own checks on the routed levels (``make -k signoff-own`` at ``acf6fbe``; ``build/checks/``)::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  (ps)
+    func   slow       -43.65      -878.66      -1.33        -1.33  setup FAIL, hold FAIL
+    func   fast       183.49         0.00      -7.62       -18.23  hold FAIL
+    shift  slow      4460.16         0.00      -1.62        -1.62  hold FAIL
+    shift  fast      4715.97         0.00     -10.26      -187.63  hold FAIL
+    func slow parasitics: Found 1603 unannotated drivers. Found 0 partially unannotated drivers.
+         -43.65  u_east.u_buffer.out_data[682]$_DFFE_PP_ -> wr1_header[42] (output port clocked by clk_core)
+         -37.44  u_channel1/u_egress.eg_valid$_SDFFE_PP0P_ -> u_merge1.g_skid.u_skid.entry[438]$_DFFE_PP_
+
+    clock tree, clk_core at SS (after the schedule fix to scripts/clock_tree_check.py):
+      insertion delay 359.2 to 456.0 ps, limit 650  PASS
+      jamun_crd      20359 pins, mean   399.5 ps, skew   35.3 ps, limit 60  PASS
+      u_channel0     21398 pins, mean   380.2 ps, skew   49.5 ps, limit 60  PASS
+      block         105951 pins, skew   60.2 ps, limit 120  PASS
+      scheduled u_channel0/u_accumulator.g_sram[8].u_sram.u_macro/wclk: arrival 456.0 ps, offset +75.9, planned +70.0, tolerance 20  PASS
+
+    hold cells:   jamun_crd 5.53%, crd_channel 4.73%, block 4.87% of cell area (limit 6%)  PASS
+    SLVT share:   jamun_crd 6.5%, crd_channel 13.9%, block 12.6% of cells (limit 32%)      PASS
