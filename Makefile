@@ -43,7 +43,7 @@ $(CHANNEL)/synth.v: $(CHANNEL)/synth.hash
 
 # CHANNEL: FLOORPLAN
 $(CHANNEL)/floorplan.hash: $(CHANNEL)/synth.v FORCE
-	@$(STAMP) $@ $< flow/floorplan_channel.tcl flow/pins.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) --text "$(PNR_VERSION)"
+	@$(STAMP) $@ $< flow/floorplan_channel.tcl flow/pins.tcl tools/pnr_settings.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) --text "$(PNR_VERSION)"
 $(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.hash
 	$(call pnr_stage,crd_channel,$(CHANNEL),floorplan_channel)
 
@@ -101,7 +101,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 
 # TOP: FLOORPLAN
 $(TOP)/floorplan.hash: $(TOP)/synth.v $(CHANNEL_VIEWS) FORCE
-	@$(STAMP) $@ $< $(CHANNEL_VIEWS) flow/floorplan_top.tcl flow/pins.tcl $(TOP_FLOW) $(TOP_SDC) --text "$(PNR_VERSION)"
+	@$(STAMP) $@ $< $(CHANNEL_VIEWS) flow/floorplan_top.tcl flow/pins.tcl tools/pnr_settings.tcl $(TOP_FLOW) $(TOP_SDC) --text "$(PNR_VERSION)"
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
 	$(call pnr_stage,jamun_crd,$(TOP),floorplan_top)
 
