@@ -71,7 +71,7 @@ First review
      - The SRAM power density alone uses most of the IR share over a channel.
      - serious
      - The bump pitch and strap widths are derived from a power estimate, the drop is split 0.5% in a channel and 1.5% at the top, and the top's IR is checked at the trial placement.
-     - sign-off's ``ir`` at the channel (passes) and at the top from bump points every 30 um on each rail (``scripts/bump_sources.py``); the trial-placement estimates are in runs r07 to r09
+     - sign-off's ``ir`` at the channel (passes, 0.09% in r18) and at the top from bump points every 30 um on each rail (``scripts/bump_sources.py``): 2.52% on VDD and 3.16% on VSS with the channels' recorded power (r19), an open miss; the trial-placement estimates are in runs r07 to r09
    * - 12
      - Hold repair on the 720 SRAM inputs per channel and on the scan chains exceeds 6% of cell area with buffers alone.
      - serious

@@ -59,3 +59,9 @@ For the top's static drop (1.51% on VDD in r17) the M8 and M9 straps were first 
 pdngen refused (``PDN-0107``: the kit allows 2.0 um at most). They are now 2.0 um wide every 10 um instead
 of 1.6 um every 15 um, and the power sources of sign-off's ``ir`` were written again from the new straps
 (``scripts/bump_sources.py``, 140 points a rail, 30 um apart).
+
+Sign-off's ``ir`` on this layout read 2.52% on VDD and 3.16% on VSS, at channel 0's supply. The east strip,
+where r17 read its worst 1.51%, now reads at most 0.6%. The channels are what changed: sign-off draws each
+channel's power from the channel's recorded figures (94.4 mW, ``runs/signoff.csv``), which did not exist at
+r17, so that run had the channels at 0 W. The plan sized the grid for 66 mW a channel. The top's grid over
+the channels, or its bump pitch, has to be sized again for the recorded power; that was not done.

@@ -94,6 +94,10 @@ The checks that the killed run had not reached, at the same commit
 
     FAIL  routing      5 of 6 items passed, 1737 s
             fail pending/*: nothing fails under the pending row jamun_crd:routing: remove the row
+    OPEN  ir           0 of 2 items passed, 2330 s
+            fail drop/VDD: 2.5239 % (at most 1.5), 17.7 mV at u_channel0 (129.942, 377.692)
+            fail drop/VSS: 3.1597 % (at most 1.5), 22.1 mV at u_channel0 (129.942, 378.388)
+    PASS  gatesim      24 of 24 items passed, 2417 s
 
 Own checks on the routed levels (``make -k signoff-own`` at ``acf6fbe``; ``build/checks/``)::
 
