@@ -35,22 +35,19 @@ Each column is one layout, judged by the flow's own timing on extracted wires af
 routed layout (``eco_wns.rpt``), except where sign-off is named. Runs X1 and X2 used the flow of commit
 ``21859f2`` in a separate checkout.
 
-=====================================  ===========  =============  ============  ==========  ==========
-Channel layout                         global rt.   routed repair  TNS           hold        hold cells
-=====================================  ===========  =============  ============  ==========  ==========
-r15 flow at ``21859f2`` (X1, 8 thr.)   0.0 ps       -2.3 ps        -5 ps         +8.1 ps     not counted
-X1 with the 100 ps strap budget (X2,   -132.0 ps    -20.9 ps       -860 ps       +5.7 ps     not counted
-6 threads)
-port nets held (first layout)          -138.1 ps    -61.7 ps;      -12,586 ps    +8.5 ps     15,836
-                                                    sign-off
-                                                    -45.3 ps (523)
-buffers held in repair only, as r15    -66.0 ps     -64.6 ps       -2,159 ps     +7.8 ps     11,359
-(4 threads)
-same, buffers restored, last repair    -110.5 ps    -144.4 ps      -9,190 ps     +1.3 ps     not counted
-with buffer removal and a higher
-area price
-same, repair as r15 (committed flow)   -110.5 ps    -35.3 ps       -386 ps       +4.7 ps     not counted
-=====================================  ===========  =============  ============  ==========  ==========
+=====  ==============================================  ===========  =============  ==========  ========  ==========
+Row    Channel layout                                  global rt.   routed repair  TNS         hold      hold cells
+=====  ==============================================  ===========  =============  ==========  ========  ==========
+X1     r15 flow at ``21859f2``, 8 threads              0.0 ps       -2.3 ps        -5 ps       +8.1 ps   not counted
+X2     X1 with the 100 ps strap budget, 6 threads      -132.0 ps    -20.9 ps       -860 ps     +5.7 ps   not counted
+a      port nets held (first layout)                   -138.1 ps    -61.7 ps       -12,586 ps  +8.5 ps   15,836
+b      port buffers held in repair only, 4 threads     -66.0 ps     -64.6 ps       -2,159 ps   +7.8 ps   11,359
+c      as b, buffers restored, other routed repair     -110.5 ps    -144.4 ps      -9,190 ps   +1.3 ps   not counted
+d      as c, routed repair as in r15 (committed)       -110.5 ps    -35.3 ps       -386 ps     +4.7 ps   not counted
+=====  ==============================================  ===========  =============  ==========  ========  ==========
+
+Sign-off read -45.3 ps on 523 endpoints on layout a, and -6.3 ps on 2 endpoints (and -15.3 ps at one output)
+on layout d. In row c the routed repair could also remove buffers and priced area higher against period.
 
 X1 reproduced r15 to the picosecond, so the flow repeats exactly at a fixed thread count. X2 differs from
 X1 only in the 100 ps budget of the two identity straps, whose paths have over 100 ps of slack, and its
@@ -66,6 +63,6 @@ Two settings of the last repair were tried and taken back: letting setup repair 
 higher price of area against period (the repair then said that further steps seldom pay). Neither moved the
 worst slack by more than 5 ps.
 
-The committed flow is the last row. Its full sign-off run is in the README and ``runs/signoff_excerpts.rst``.
+The committed flow is row d. Its full sign-off run is in the README and ``runs/signoff_excerpts.rst``.
 A layout that closes needs more room than the channel's 85% of free area at placement, or an RTL change that
 takes the error injection off the SRAM write path; neither was made.

@@ -43,7 +43,7 @@ Setup at global route          -161.5 ps       -70.2 ps        -70.2 ps         
 Router faults, first route     2,342           1,352           40               0
 Router faults left             3,370           1,809           0                0
 Setup after routed repair      -59.3 ps        not run         -101.0 ps;       -38.9 ps
-                                                               route unfinished
+                                                               route stopped
 Hold after routed repair       met             not run         not run          +8.6 ps
 =============================  ==============  ==============  ===============  ==============
 
