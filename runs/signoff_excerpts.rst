@@ -98,6 +98,10 @@ The checks that the killed run had not reached, at the same commit
             fail drop/VDD: 2.5239 % (at most 1.5), 17.7 mV at u_channel0 (129.942, 377.692)
             fail drop/VSS: 3.1597 % (at most 1.5), 22.1 mV at u_channel0 (129.942, 378.388)
     PASS  gatesim      24 of 24 items passed, 2417 s
+    PASS  mutants      2 of 2 items passed, 5036 s
+    FAIL  drc          3 of 4 items passed, 6104 s
+            fail pending/*: nothing fails under the pending row jamun_crd:drc: remove the row
+            note: the deck ran on 256 of the die's 1276 windows; --seed draws others
 
 Own checks on the routed levels (``make -k signoff-own`` at ``acf6fbe``; ``build/checks/``)::
 
