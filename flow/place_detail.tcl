@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # INCREMENTAL PLACEMENT
 # The stitched chains, their port buffers and the lockup latches join the placement.
-global_placement_keeping_ports -incremental -timing_driven -density $place_density
+global_placement_restoring_ports -incremental -timing_driven -density $place_density
 
 # REPAIR
 # Slew and load repair also builds the scan_en tree, which now reaches every flop. Repair leaves a net

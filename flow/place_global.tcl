@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # GLOBAL PLACEMENT
-global_placement_keeping_ports -timing_driven -routability_driven -density $place_density
+global_placement_restoring_ports -timing_driven -routability_driven -density $place_density
 
 # REPORTS
 estimate_parasitics -placement

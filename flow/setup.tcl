@@ -46,27 +46,23 @@ proc repair_timing_keeping_ports {args} {
 
 # PORT BUFFERS, RESTORED
 # Timing-driven global placement rebuffers nets, port nets too, and then may leave a port that meets logic
-# with no buffer between (r15: up_out1_ready). Holding the port nets through it instead cost the channel
-# 45 ps of setup (r18). So after each global placement every input port whose net reaches a cell other than
-# a buffer or a hold delay cell gets a buffer of its own again, at its pin. Legalization follows in the same
-# stage or the next.
+# with no buffer between (r15: up_out1_ready). Holding the port nets through it instead added some 4,400 hold
+# cells to the channel (r18). So after each global placement every input port whose net reaches a cell other
+# than a buffer or a hold delay cell gets a buffer of its own again, at its pin. Legalization follows in the
+# same stage or the next.
 proc restore_port_buffers {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  set index 0
   set restored {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {$name in {clk_core clk_ring scan_en}} {
-      continue
-    }
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk_core clk_ring scan_en}
+        || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set box [$bterm getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
     set logic {}
     foreach iterm [$net getITerms] {
       set cell [[[$iterm getInst] getMaster] getName]
@@ -74,22 +70,23 @@ proc restore_port_buffers {} {
         lappend logic $iterm
       }
     }
-    set index 0
+    if {[llength $logic] == 0} {
+      continue
+    }
     while {[$block findInst input_restored$index] ne "NULL"} {
       incr index
     }
-    if {[$bterm getIoType] eq "INPUT" && [llength $logic] > 0} {
-      set buffer [odb::dbInst_create $block $master input_restored$index]
-      set inner [odb::dbNet_create $block net_input_restored$index]
-      foreach iterm $logic {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-    } else {
-      continue
+    set buffer [odb::dbInst_create $block $master input_restored$index]
+    set inner [odb::dbNet_create $block net_input_restored$index]
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $inner
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend restored $name
@@ -99,7 +96,7 @@ proc restore_port_buffers {} {
 }
 
 # Timing-driven global placement, then the port buffers that it took away.
-proc global_placement_keeping_ports {args} {
+proc global_placement_restoring_ports {args} {
   global_placement {*}$args
   restore_port_buffers
 }
