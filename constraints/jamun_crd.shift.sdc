@@ -26,6 +26,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# Ports have no slew limit of their own, so without this line repair left the far end of a long port net
+# unlimited; the cells' 320 ps holds at the pins too.
+set_max_transition 320 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
