@@ -27,66 +27,85 @@ proc cell_states {} {
   }
   return $states
 }
-set routed_cells [cell_states]
 
-# REPAIR
-global_route -start_incremental
-repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing_keeping_ports -setup -skip_buffer_removal -setup_margin $eco_setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing_keeping_ports -hold -hold_margin $eco_hold_margin -skip_buffer_removal
-set_dont_use [get_lib_cells $hold_cells]
-# Setup and hold repair load nets and string buffers on them, which left six pins over the slew limit in
-# r15, so slew and load are repaired once more at the end.
-repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+# One round: repair on the extracted layout, legalize what changed, and route its nets again.
+proc eco_round {round} {
+  global results hold_cells eco_setup_margin eco_hold_margin eco_slew_margin route_repair_rounds
+  set block [ord::get_db_block]
+  set routed_cells [cell_states]
 
-restore_port_buffers
+  # REPAIR
+  global_route -start_incremental
+  restore_port_buffers
+  repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_timing_keeping_ports -setup -skip_buffer_removal -setup_margin $eco_setup_margin
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing_keeping_ports -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+  set_dont_use [get_lib_cells $hold_cells]
+  # Setup and hold repair load nets and string buffers on them, which left six pins over the slew limit in
+  # r15, so slew and load are repaired once more at the end.
+  repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  restore_port_buffers
 
-# LEGALIZATION
-# Only new and resized cells move: every other cell is locked while the placer makes room.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ROUTES OF CHANGED NETS
-# Every net on a new, resized or moved cell loses its wires and is routed again.
-set changed_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq $state} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed_nets [$net getName] $net
+  # LEGALIZATION
+  # Only new and resized cells move: every other cell is locked while the placer makes room.
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] && [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
     }
   }
-}
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: [dict size $changed_nets] nets routed again"
-global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+  check_placement -verbose
 
-set summary [open $results/eco_summary.rpt w]
-puts $summary "nets routed again [dict size $changed_nets]"
-close $summary
-route_with_repair $results/eco_drc.rpt $results/eco_summary.rpt $route_repair_rounds
+  # ROUTES OF CHANGED NETS
+  # Every net on a new, resized or moved cell loses its wires and is routed again.
+  set changed_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq $state} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco round $round: [dict size $changed_nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+
+  set summary [open $results/eco_summary.rpt a]
+  puts $summary "round $round: nets routed again [dict size $changed_nets]"
+  close $summary
+  route_with_repair $results/eco_drc.rpt $results/eco_summary.rpt $route_repair_rounds
+}
+
+# ROUNDS
+# The first round's new buffers are placed and routed only at its end, and some of their nets came out
+# longer than the repair had taken them to be: r18 ended with 8 pins over the slew limit. A second round
+# repairs them on their own extracted wires.
+file delete $results/eco_summary.rpt
+eco_round 1
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_modes
+with_output_to_variable between [list report_worst_slack -max -digits 2]
+with_output_to_variable slew_report [list report_check_types -max_slew -violators]
+puts "after round 1: $between, [regexp -all {VIOLATED} $slew_report] slew violations"
+eco_round 2
 
 # FILL
 filler_placement $fill_cells

@@ -35,13 +35,43 @@ foreach block $hard_blocks {
   read_liberty [file dirname $results]/$block/views/$block.$corner_name.lib
 }
 
-# Setup and hold repair with the port buffers held. Left free, repair took some of them out and wired a
-# port straight into logic; held for the whole flow, slew repair could not buffer their long nets either.
+# PORT CELLS
+# The cells at each port, found by their connections, since repairs and placement rename and replace them:
+# the buffers and delay cells behind an input, and the driver of an output. With the port's own net they
+# stand for the port, so a repair must neither take them out nor resize them nor put cells on that net. In
+# r18 hold repair made the buffer that drove eg_beat[1] a delay cell, and its path missed setup by 15 ps.
+proc port_objects {} {
+  set objects {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in {clk_core clk_ring scan_en} || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lappend objects $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[$bterm getIoType] eq "INPUT" && ([string match BUF* $cell] || [string match HB* $cell])} {
+        lappend objects $inst
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        lappend objects $inst
+      }
+    }
+  }
+  return $objects
+}
+
+# Setup and hold repair with the port cells and nets held. Held for the whole flow, slew repair could not
+# buffer the long nets behind the port buffers either.
 proc repair_timing_keeping_ports {args} {
-  set port_buffers [get_cells -quiet {input* output*}]
-  set_dont_touch $port_buffers
+  set objects [port_objects]
+  foreach object $objects {
+    $object setDoNotTouch 1
+  }
   repair_timing {*}$args
-  unset_dont_touch $port_buffers
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
 }
 
 # PORT BUFFERS, RESTORED
