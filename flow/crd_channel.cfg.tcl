@@ -49,6 +49,13 @@ set route_adjustment 0.20             ;# of every routing layer's tracks, kept b
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_repair_rounds 3             ;# of ripping up and routing again the nets that the router left faulty
 
+# VIEWS
+# Cuts in the supply pins of the layout view, midway between the top's M7 straps (5 um apart, the nearest
+# at 4.552 um on the top's axis, with the channels at x = 11.952 um).
+set supply_pin_piece 5.0
+set supply_pin_cut_pitch 5.0
+set supply_pin_cut_offset 2.600
+
 # ECO
 # The routed layout is repaired once more on its own extracted wires, for the few ends that routing
 # took below these margins.
