@@ -1,56 +1,46 @@
 Sign-off report excerpts
 ========================
 
-Channel, layout r18, full run with ``--record`` at commit ``acf6fbe``
-(``signoff run signoff/crd_channel.toml --record -j 4 --out build/signoff/crd_channel``). Lines are cut at
-200 characters. The items of exceptions, clocks, constrained, sdc and record failed only on pending rows
-that had nothing left to hold; those rows are gone. ``electrical`` was OPEN under its row::
+Channel, layout r20, whole run with ``--record`` at commit ``8b983d9``
+(``signoff run signoff/crd_channel.toml --record -j 8``), 2026-12-25. Lines are cut at 200 characters and
+notes are left out; the mutants check noted four survivors (listed in the README)::
 
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 55 s
-    PASS  size         2 of 2 items passed, 58 s
-    PASS  grid         7 of 7 items passed, 70 s
-    PASS  structure    7 of 7 items passed, 73 s
-    PASS  design       14 of 14 items passed, 77 s
-    PASS  lvs          7 of 7 items passed, 366 s
-    PASS  equiv        6 of 6 items passed, 438 s
-    PASS  crossings    8 of 8 items passed, 543 s
-    PASS  macros       7 of 7 items passed, 1064 s
-    PASS  rtl          7 of 7 items passed, 1066 s
-    PASS  bench        16 of 16 items passed, 1575 s
-    PASS  parasitics   3 of 3 items passed, 2115 s
-    OPEN  electrical   11 of 13 items passed, 2120 s
-            fail slew/func/SS: 8 pins over; worst load_slew43505/A 0.3875 ns (at most 0.32), rebuffer33251/A 0.3834 ns (at most 0.32) [open: 47 pins over the 0.32 ns slew limit at SS after the repair on t
-            fail slew/shift/SS: 8 pins over; worst load_slew43505/A 0.3875 ns (at most 0.32), rebuffer33251/A 0.3834 ns (at most 0.32) [open: 47 pins over the 0.32 ns slew limit at SS after the repair on 
-    FAIL  slack        34 of 36 items passed, 2123 s
-            fail setup/func/SS: -0.00625 ns (at least 0), u_accumulator.g_sram[8].u_sram.u_macro/rdata_out[2] to u_table.poison_q[43]$_SDFFE_PP0P_/D; 2 of 43688 endpoints miss, by 0.006697 ns in all
-            fail output_setup/func/SS: -0.015291 ns (at least 0), u_egress.out_entry[1]$_DFFE_PP_/QN to eg_beat[1]; 1 of 2688 endpoints miss, by 0.01529 ns in all
-    PASS  corners      11 of 11 items passed, 2123 s
-    PASS  routing      5 of 5 items passed, 2255 s
-    PASS  coverage     3 of 3 items passed, 2265 s
-    PASS  power        4 of 4 items passed, 2499 s
-    PASS  ir           2 of 2 items passed, 2784 s
-    PASS  drc          3 of 3 items passed, 3333 s
-    PASS  gatesim      24 of 24 items passed, 3483 s
-    PASS  mutants      2 of 2 items passed, 4070 s
-    FAIL  exceptions   3 of 4 items passed, 6885 s
-            fail pending/*: nothing fails under the pending row crd_channel:exceptions: remove the row
-    FAIL  clocks       13 of 14 items passed, 6891 s
-            fail pending/*: nothing fails under the pending row crd_channel:clocks: remove the row
-    FAIL  constrained  19 of 20 items passed, 6891 s
-            fail pending/*: nothing fails under the pending row crd_channel:constrained: remove the row
-    FAIL  sdc          21 of 22 items passed, 6895 s
-            fail pending/*: nothing fails under the pending row crd_channel:sdc: remove the row
+    PASS  placement    4 of 4 items passed, 37 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  macros       7 of 7 items passed, 57 s
+    PASS  design       14 of 14 items passed, 63 s
+    PASS  structure    7 of 7 items passed, 63 s
+    PASS  crossings    8 of 8 items passed, 156 s
+    PASS  bench        16 of 16 items passed, 173 s
+    PASS  coverage     3 of 3 items passed, 208 s
+    PASS  lvs          7 of 7 items passed, 388 s
+    PASS  equiv        6 of 6 items passed, 402 s
+    PASS  parasitics   3 of 3 items passed, 425 s
+    PASS  electrical   13 of 13 items passed, 425 s
+    PASS  slack        36 of 36 items passed, 428 s
+    PASS  corners      11 of 11 items passed, 428 s
+    PASS  rtl          7 of 7 items passed, 1057 s
+    PASS  power        4 of 4 items passed, 1169 s
+    PASS  ir           2 of 2 items passed, 1363 s
+    PASS  routing      5 of 5 items passed, 1448 s
+    PASS  drc          3 of 3 items passed, 1528 s
+    PASS  gatesim      24 of 24 items passed, 1595 s
+    PASS  mutants      2 of 2 items passed, 1826 s
+    PASS  exceptions   3 of 3 items passed, 5235 s
+    PASS  clocks       13 of 13 items passed, 5236 s
+    PASS  constrained  19 of 19 items passed, 5236 s
+    PASS  sdc          21 of 21 items passed, 5240 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
-    FAIL  record       0 of 1 items passed, 0 s
-            fail pending/*: nothing fails under the pending row crd_channel:record: remove the row
-    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17633 wire_length_um=9.8222e+05 power_mw=94.416 period_ns=0.952 setup_slac
-    SIGNOFF FAIL crd_channel (not signed off): 21 passed; failed: slack, clocks, sdc, constrained, exceptions, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17459 wire_length_um=1.0172e+06 power_mw=93.756 period_ns=0.952 setup_slac
+    SIGNOFF PASS crd_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Top, layout r19, at commit ``acf6fbe``: ``signoff run signoff/jamun_crd.toml --only`` with every check but
 sdc, exceptions, constrained and record, ``-j 4 --out build/signoff/jamun_crd_r19``. The run was killed by
