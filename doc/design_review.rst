@@ -61,7 +61,7 @@ First review
      - The channel's content does not fit its footprint at the planned density.
      - serious
      - Per-host queues dropped in favour of the lane skid buffers. The channels run at about 70% and the top's strips at about 40%, for 63% flat. The outline follows the synthesized areas at RTL freeze.
-     - runs r11 (placed channel: utilization, legalization and slack before and after), r13 (bit slices, global route), r15 (routed channel, repair on the routed layout) and r18 (the routed channel's slack moves by over 100 ps between layouts that differ in no critical path, at 85% of its free area)
+     - runs r11 (placed channel: utilization, legalization and slack before and after), r13 (bit slices, global route), r15 (routed channel, repair on the routed layout), r18 (the routed channel's slack moves by over 100 ps between layouts that differ in no critical path, at 85% of its free area) and r20 (the channel signed off)
    * - 10
      - With the east stations at mid-height, one cut of the east strip carries four buses and runs out of tracks.
      - serious
@@ -71,12 +71,12 @@ First review
      - The SRAM power density alone uses most of the IR share over a channel.
      - serious
      - The bump pitch and strap widths are derived from a power estimate, the drop is split 0.5% in a channel and 1.5% at the top, and the top's IR is checked at the trial placement.
-     - sign-off's ``ir`` at the channel (passes, 0.09% in r18) and at the top from bump points every 30 um on each rail (``scripts/bump_sources.py``): 2.52% on VDD and 3.16% on VSS with the channels' recorded power (r19), an open miss; the trial-placement estimates are in runs r07 to r09
+     - sign-off's ``ir`` at the channel (passes, 0.09% in r18) and at the top from bump points every 30 um on each rail (``scripts/bump_sources.py``): 2.52% on VDD and 3.16% on VSS with the channels' recorded power (r19), where the analysis drew each channel's current on its centre line; run r21, with the channel's supply pins in pieces, passes at 0.61% on VDD and 0.87% on VSS; the trial-placement estimates are in runs r07 to r09
    * - 12
      - Hold repair on the 720 SRAM inputs per channel and on the scan chains exceeds 6% of cell area with buffers alone.
      - serious
      - Hold repair may use the HB delay cells and the SRAM clock pins hang on the register tree. Only the check bank's ``wclk`` is scheduled late (70 ps), for the check bytes that cross the channel.
-     - ``make signoff-hold`` (``scripts/hold_tally.py``) on the routed levels of r18 and r19: 4.73% in the channel, 5.53% at the top, 4.87% in all
+     - ``make signoff-hold`` (``scripts/hold_tally.py``) on the routed levels of r20 and r21: 4.13% in the channel, 2.99% at the top, 3.93% in all
    * - 13
      - A first arrival added to +0.0 turns -0.0 into +0.0.
      - minor

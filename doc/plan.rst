@@ -260,7 +260,7 @@ Resistances are 0.4 ohm a square on M7 to M9 (the kit's value for M7 and the sig
 
 The strap model leaves out the cell rails and the M5 and M6 straps of the strips, where the placed top found most of its drop. With the kit's usual pitches, which were this plan's first grid, the top read 4.9% on VDD even when fed over every M9 strap. Making one level about twice as dense helped little on its own (M8 and M9 at 15 um read 2.14%), so every level of the grid went to about twice its density (runs r07 and r08). The flow's grid then read 0.66% on VDD and 0.61% on VSS at the top (run r09, on the smaller outline of run r06, fed over every M9 strap and without the channels' current). From feed points 30 um apart, the routed top read 1.51% on VDD in run r17, but with the channels drawing nothing, since sign-off had no power figure for them yet. With each channel's recorded 94.4 mW (not the 66 mW estimated above) it read 2.52% on VDD and 3.16% on VSS at channel 0's supply (run r19), over the 1.5% share.
 
-That figure came from the channel's view rather than from the grid. The drop analysis draws a block's current at the centre of each of its supply pin shapes, and the channel's pins were its 46 and 47 M6 straps, each the whole width of the channel, so all of a channel's 135 mA entered the top's grid along the channel's centre line. The M9 straps at x = 128 um then carried 20 to 26 mA at each bump, five times the mean. The channel's view now gives each strap in pieces of 5 um, cut midway between the top's M7 straps, which spreads the current along the strap as the channel's M5 straps deliver it. The metal is the same, and the top's grid came out with the same vias. Sign-off's drop script for r19, run again by hand with the pieces added to the channel's pin shapes, read 0.61% on VDD and 0.88% on VSS; the grid itself was not changed.
+That figure came from the channel's view rather than from the grid. The drop analysis draws a block's current at the centre of each of its supply pin shapes, and the channel's pins were its 46 and 47 M6 straps, each the whole width of the channel, so all of a channel's 135 mA entered the top's grid along the channel's centre line. The M9 straps at x = 128 um then carried 20 to 26 mA at each bump, five times the mean. The channel's view now gives each strap in pieces of 5 um, cut midway between the top's M7 straps, which spreads the current along the strap as the channel's M5 straps deliver it. The metal is the same, and the top's grid came out with the same vias. Sign-off's drop script for r19, run again by hand with the pieces added to the channel's pin shapes, read 0.61% on VDD and 0.88% on VSS; the grid itself was not changed. Sign-off's whole run of the routed top on the new view read 0.61% on VDD and 0.87% on VSS, at the request generator's SRAMs in the north-east corner (run r21).
 
 In the channel the M5 and M6 straps drop about 0.01%, so nearly all of the channel's drop is in the cell rails between M5 straps. The placed channel read 0.57% on VDD against its 0.5% share (run r09, on the smaller channel), which is an open miss. The channel's drop has not been estimated on this outline.
 
