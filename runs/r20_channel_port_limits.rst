@@ -10,11 +10,8 @@ Slew at the outputs
 At the top, sign-off read 0.735 ns at ``u_channel2/eg_beat[185]`` (r19). The net at the top was 3 um long
 and carried 0.8 fF, so the slew came from the channel's view, whose output transition for that port was
 0.59 ns at its smallest load. Inside the channel a BUFx3 at x = 72.6 um drove the port over 163 um of wire.
-No limit applied at the port, because ports carry none of their own, and the repair said so:
-
-::
-
-   [INFO RSZ-9982] 7 output port(s) have no buffer and no limit of slew; the slowest is eg_beat[124] ...
+No limit applied at the port, because ports carry none of their own, and the repair's own report said as
+much (``tools/log_excerpts/r20_port_slew.txt``).
 
 Both levels' constraints now give every output 320 ps, the cells' limit. Repair added few buffers for it
 (87 nets in the placement repair). The worst egress output of the view fell from 592.8 ps to 237.1 ps, and
@@ -66,4 +63,6 @@ A layout built without the output limit (same flow otherwise, in a separate chec
 at global route and -102.2 ps there, and the router left 1,089 faults after three rounds; it was stopped.
 The timing and routability of the channel still move a lot with small changes (see r18).
 
-Not run on this layout yet: the rest of sign-off.
+A whole sign-off run of this layout with ``--record`` then ended in ``SIGNOFF PASS`` (27 checks, the constraint
+audit included; ``runs/signoff_excerpts.rst``). Its mutant draw left four survivors, each shown to change
+no top output (``tb/README.rst``).
