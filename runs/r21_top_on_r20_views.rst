@@ -52,7 +52,8 @@ Sign-off slew pins over            460             0
 Cell area after routed repair      112,751 um2     112,225 um2
 =================================  ==============  ==============
 
-The sign-off rows are ``signoff run --only slack,electrical`` on r21. The view's minimum period, 953.8 ps,
+The sign-off rows are ``signoff run --only slack,electrical`` on r21; the whole run that followed read the
+same figures. The view's minimum period, 953.8 ps,
 comes from the channel's own worst register path as the layout tool reads it when it writes the view
 (-1.8 ps at ``u_accumulator.g_lane[8].u_add.sum[27]``), while the channel's sign-off reads +5.9 ps on its
 layout. The three hold misses start at ``cpl0_header[39]`` and ``cpl3_header[39]`` and end in the west
@@ -70,3 +71,13 @@ Own checks on r20 and r21 (``make signoff-own``):
 - clock tree passes: insertion 375 to 459 ps, skew 31.3 ps in each channel, 20.8 ps in the top, 39.2 ps
   across the block, the check bank's ``wclk`` at +67.9 ps (plan +70)
 - hold cells 3.93% of cell area (channel 4.13%, top 2.99%); SLVT 9.7% of cells (channel 10.2%, top 7.7%)
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/jamun_crd.toml --record -j 8`` on r21 took about 95 minutes and 34 GB at its peak.
+26 checks passed, among them the constraint audit (sdc, exceptions, constrained, clocks), DRC, LVS, routing,
+mutants and ``ir`` (0.61% on VDD, 0.87% on VSS, at the request generator's SRAMs in the north-east corner).
+``slack`` stayed open on its pending row. ``ir`` and ``levels`` failed only because their pending rows had
+nothing left to hold; the run had read the list before they were taken out. The top's figures are in
+``runs/signoff.csv`` (440.2 mW in all).

@@ -23,3 +23,4 @@ r17,jamun_crd,RTL frozen (0b6a5a5),"routed, repaired, partial sign-off",-48.1,,m
 r18,crd_channel,RTL frozen (0b6a5a5),"routed, repaired, full sign-off",-15.3,-22.0,3.1,5928 tracks (6 short edges),0,20284
 r19,jamun_crd,top RTL after freeze (4c873de),"routed, repaired, sign-off without the constraint audit",-19.9,-57.9,met,438 tracks (38 short edges),0,112751
 r20,crd_channel,RTL frozen (0b6a5a5),"routed, repaired twice, sign-off slack and electrical",0.0,0.0,10.4,9659 tracks (0 short edges),0,20110
+r21,jamun_crd,top RTL after freeze (4c873de),"routed, repaired twice, whole sign-off",0.0,0.0,-2.6,539 tracks (13 short edges),0,112225
