@@ -75,7 +75,7 @@ Own checks on r20 and r21 (``make signoff-own``):
 Whole sign-off run
 ------------------
 
-``signoff run signoff/jamun_crd.toml --record -j 8`` on r21 took about 95 minutes and 34 GB at its peak.
+``signoff run signoff/jamun_crd.toml --record -j 8`` on r21 took about 100 minutes; the machine had up to 34 GB in use during it.
 26 checks passed, among them the constraint audit (sdc, exceptions, constrained, clocks), DRC, LVS, routing,
 mutants and ``ir`` (0.61% on VDD, 0.87% on VSS, at the request generator's SRAMs in the north-east corner).
 ``slack`` stayed open on its pending row. ``ir`` and ``levels`` failed only because their pending rows had
