@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 4
 CHECKS := check-model check-adder check-proof check-proof-fault check-four-state \
   signoff-function-channel signoff-function-top \
   place-channel place-top early-channel early-top check-floorplan \
-  route-channel route-top check-scan-channel check-scan-top check-equivalence-channel check-equivalence-top
+  route-channel route-top routed-channel routed-top check-scan-channel check-scan-top check-equivalence-channel check-equivalence-top
 
 .PHONY: check $(CHECKS) bench model
 
@@ -62,6 +62,19 @@ early-channel: $(CHANNEL)/placed.def
 
 early-top: $(TOP)/placed.def views-channel
 	signoff run signoff/jamun_crd.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES)
+
+# SIGN-OFF ON THE ROUTED LEVELS
+# Negative slack or a slew miss that signoff/pending does not list, a router fault or an unrouted net, an
+# illegal macro or an unconnected supply fails CI. The constraint audit is left to the whole run, which takes
+# over an hour.
+ROUTED_CHECKS := slack,electrical,routing,macros,grid
+routed-channel: route-channel
+	signoff run signoff/crd_channel.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/crd_channel.routed
+
+routed-top: route-top
+	signoff run signoff/jamun_crd.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_CORES) \
+	  --out $(BUILD_DIR)/signoff/jamun_crd.routed
 
 # SCAN SHIFT
 # Each level's netlist is copied with its chain record and shifted through every chain.
