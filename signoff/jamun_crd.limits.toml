@@ -73,5 +73,9 @@ figure = "bench_host_gbps"
 min = 67.0
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"     # worst chunk of the latency run
 max = 20
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 289.98 x 434.97 um, 63% flat
+max = 126140
