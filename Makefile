@@ -83,7 +83,7 @@ $(CHANNEL)/placed.def $(CHANNEL)/placed.v: $(CHANNEL)/placed.odb
 # last repair; CHANNEL_VIEW_STAGE=placed lets a trial top start before the channel is routed.
 CHANNEL_VIEW_STAGE ?= eco
 $(CHANNEL)/views.hash: $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb FORCE
-	@$(STAMP) $@ $< flow/abstract.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) --text "$(PNR_VERSION)"
+	@$(STAMP) $@ $< $(if $(filter eco,$(CHANNEL_VIEW_STAGE)),$(CHANNEL)/final.spef) flow/abstract.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) --text "$(PNR_VERSION)"
 $(CHANNEL)/views/crd_channel.slow.lib: $(CHANNEL)/views.hash
 	$(call pnr_view,crd_channel,$(CHANNEL),SS,$(CHANNEL_VIEW_STAGE))
 $(CHANNEL)/views/crd_channel.lef: $(CHANNEL)/views/crd_channel.slow.lib
@@ -159,10 +159,10 @@ $(2)/routed.odb: $(2)/routed.hash
 	$$(call pnr_stage,$(1),$(2),route_detail)
 
 $(2)/eco.hash: $(2)/routed.odb FORCE
-	@$$(STAMP) $$@ $$< $(3) flow/eco.tcl flow/droute.tcl flow/scenes.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc --text "$$(PNR_VERSION)"
+	@$$(STAMP) $$@ $$< $(3) flow/eco.tcl flow/droute.tcl flow/extraction.tcl flow/parasitics.tcl flow/scenes.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc --text "$$(PNR_VERSION)"
 $(2)/eco.odb: $(2)/eco.hash
 	$$(call pnr_stage,$(1),$(2),eco)
-$(2)/final.def $(2)/final.v: $(2)/eco.odb
+$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/eco.odb
 
 $(2)/final.gds: $(2)/eco.odb scripts/def2gds.py $(4)
 	$$(KLAYOUT_PYTHON) scripts/def2gds.py --def $(2)/final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -26,18 +26,12 @@ signoff-top: route-top
 .PHONY: signoff-own signoff-flat-timing signoff-clock-tree signoff-hold signoff-vt signoff-utilization signoff-clock-slew
 signoff-own: signoff-flat-timing signoff-clock-tree signoff-hold signoff-vt signoff-utilization signoff-clock-slew
 
-# PARASITICS
-# One session for each level and corner, from the routed database.
-$(CHECK_DIR)/spef/%.slow.spef: FORCE
-	$(call pnr_check,$*,$(BUILD_DIR)/$*,extract,$(CHECK_DIR),extract_$*_slow,CORNER=SS)
-$(CHECK_DIR)/spef/%.fast.spef: FORCE
-	$(call pnr_check,$*,$(BUILD_DIR)/$*,extract,$(CHECK_DIR),extract_$*_fast,CORNER=FF)
-
 # FLAT TIMING
-# Both routed netlists with each level's parasitics, one session for each mode and corner.
-$(CHECK_DIR)/flat/%.slow.slack: $(CHECK_DIR)/spef/crd_channel.slow.spef $(CHECK_DIR)/spef/jamun_crd.slow.spef
+# Both routed netlists with each level's final extraction, one session for each mode and corner.
+FLAT_INPUTS := $(CHANNEL)/final.spef $(TOP)/final.spef $(CHANNEL)/final.v $(TOP)/final.v flow/flat_timing.tcl
+$(CHECK_DIR)/flat/%.slow.slack: $(FLAT_INPUTS)
 	$(call pnr_check,jamun_crd,$(TOP),flat_timing,$(CHECK_DIR),flat_$*_slow,MODE=$* CORNER=SS)
-$(CHECK_DIR)/flat/%.fast.slack: $(CHECK_DIR)/spef/crd_channel.fast.spef $(CHECK_DIR)/spef/jamun_crd.fast.spef
+$(CHECK_DIR)/flat/%.fast.slack: $(FLAT_INPUTS)
 	$(call pnr_check,jamun_crd,$(TOP),flat_timing,$(CHECK_DIR),flat_$*_fast,MODE=$* CORNER=FF)
 
 signoff-flat-timing: $(FLAT_SLACK)

@@ -68,18 +68,18 @@ foreach line [split $text \n] {
   }
 }
 close $copy
-if {$stage ne "placed"} {
-  set ::clock_tree_built 1
-}
-read_sdc $results/views/$level.$corner_name.view.sdc
-source $platform/setRC.tcl
 
 # PARASITICS
-# A routed channel is extracted at this corner; a placed one has only estimates.
-if {$stage ne "placed"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-} else {
+# A routed channel takes the extraction of its final layout, the one that sign-off reads too; a placed one
+# has only estimates. The constraints follow, so that the mean clock arrival is that of the wired tree.
+source $platform/setRC.tcl
+if {$stage eq "eco"} {
+  read_spef $results/final.spef
+  set ::clock_tree_built 1
+} elseif {$stage eq "placed"} {
   estimate_parasitics -placement
+} else {
+  error "no parasitics for a view of stage $stage"
 }
+read_sdc $results/views/$level.$corner_name.view.sdc
 write_timing_model -library_name ${level}_$corner_name $results/views/$level.$corner_name.lib

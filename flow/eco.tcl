@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/scenes.tcl
 source flow/droute.tcl
+source flow/extraction.tcl
 set ::clock_tree_built 1
 open_stage routed.odb
 set block [ord::get_db_block]
@@ -9,8 +10,7 @@ set block [ord::get_db_block]
 # The last misses are small and show only on extracted wires, so the repair reads the routed layout's own
 # parasitics rather than estimates.
 remove_fillers
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed eco_start
 # The port budgets count from the mean clock arrival, which the constraints find when they are read. Read
 # before extraction, they took it from the tree without wires: in r18 the reference pin was then 45 ps
 # earlier than the registers on the routed layout, and every output budget 45 ps too tight.
@@ -100,7 +100,7 @@ proc eco_round {round} {
 # repairs them on their own extracted wires.
 file delete $results/eco_summary.rpt
 eco_round 1
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed eco_round1
 read_modes
 with_output_to_variable between [list report_worst_slack -max -digits 2]
 with_output_to_variable slew_report [list report_check_types -max_slew -violators]
@@ -113,12 +113,12 @@ global_connect
 check_placement -verbose
 
 # REPORTS
-# The routed layout is extracted once more for the record; the database is written before, since an
-# extraction drops the router's patches.
+# The routed layout is extracted once more for the record, as final.def and final.spef, which the channel's
+# timing views and the flat timing check read.
 write_db $results/eco.odb
-write_def $results/final.def
 write_verilog $results/final.v
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed final
+read_modes
 file delete $results/eco_scenes.rpt
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   report_checks -path_delay min_max -scene $scene -format end >> $results/eco_scenes.rpt

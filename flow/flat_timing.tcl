@@ -41,36 +41,119 @@ read_verilog $results/final.v
 link_design -hier $level
 
 # PARASITICS
-# Each level is extracted on its own, and every copy of a block gets the block's file under its instance.
+# Each level's final extraction, the one that sign-off reads too, and every copy of a block gets the
+# block's file under its instance.
 proc read_parasitics {} {
-  global checks level blocks corner_name
-  read_spef $checks/spef/$level.$corner_name.spef
+  global build level blocks
+  read_spef $build/$level/final.spef
   foreach block $blocks {
     set copies [get_cells -filter "ref_name == $block" *]
     if {![llength $copies]} {
       error "no instance of $block in $level"
     }
     foreach copy $copies {
-      read_spef -path [get_full_name $copy] $checks/spef/$block.$corner_name.spef
+      read_spef -path [get_full_name $copy] $build/$block/final.spef
     }
   }
 }
 
+# Every driver that has a load must have parasitics. The extraction writes no net for an output that
+# drives nothing (a full adder's unused carry, an SRAM's unused read bits, header bits that no logic reads),
+# so those are counted and passed; any other unannotated driver stops the check.
+proc check_annotation {file} {
+  with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    error "no count of unannotated drivers"
+  }
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> partly] || $partly > 0} {
+    error "drivers with part of their parasitics: [expr {[info exists partly] ? $partly : {no count}}]"
+  }
+  set names [lrange [split [string trim $text] \n] 1 end]
+  set names [lsearch -all -inline -not -regexp $names {^\s*$|partially unannotated}]
+  if {[llength $names] != $count} {
+    error "unannotated drivers: $count counted, [llength $names] listed"
+  }
+  set loaded {}
+  foreach name $names {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      error "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+      lappend loaded $name
+    }
+  }
+  set report [open $file w]
+  puts $report "unannotated drivers: $count, with a load: [llength $loaded]"
+  foreach name $loaded {
+    puts $report "  $name"
+  }
+  close $report
+  if {[llength $loaded]} {
+    error "[llength $loaded] drivers with a load have no parasitics, first [lindex $loaded 0]"
+  }
+}
+
 # CONSTRAINTS
-# The constraints are read once to make the scene and again with the tree built, so that the port
-# delays count from the flat design's mean clock arrival. The parasitics are read once more after
-# that, because a port load set after them is not timed until they are read again.
+# The port budgets count from the mean arrival at the top's own registers, which is where the top's
+# sign-off and its hand-off constraints take them from, since the channels' registers lie inside their
+# views there. Read flat, the constraints would take the mean of every register, and the channels'
+# 85,000 registers, which the top's tree reached 15 ps before its own (r21), made every port budget
+# that much tighter. So the constraints are read once with ideal clocks to make the scene, the wired
+# tree is timed, and they are read again with each clock's reference pin put in: the top's register
+# nearest that mean. The parasitics are read once more after that, because a port load set after them
+# is not timed until they are read again.
+proc top_reference {clock} {
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[string first / [get_full_name $pin]] != [string last / [get_full_name $pin]] || [get_property $cell is_macro]} {
+      continue
+    }
+    if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      dict set times [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {![dict size $times]} {
+    error "no register of the top takes $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set nearest [lindex [lsort -real -index 1 [lmap {name time} $times {list $name [expr {abs($time - $mean)}]}]] 0 0]
+  puts [format "%s: mean arrival at %d top registers %.1f ps, reference %s" $clock [dict size $times] $mean $nearest]
+  return $nearest
+}
+
 read_sdc constraints/$level.$mode.sdc
 define_scene ${mode}_$corner_name -mode default -liberty $libraries
+set_propagated_clock [all_clocks]
 read_parasitics
+set source [open constraints/$level.$mode.sdc]
+set text [read $source]
+close $source
+foreach {match clock} [regexp -all -inline {\[at_mean_arrival (\S+)\]} $text] {
+  set text [string map [list $match "\[list -clock $clock -reference_pin \[get_pins {[top_reference $clock]}\]\]"] $text]
+}
+file mkdir $checks/flat
+set copy [open $checks/flat/$mode.$corner_name.sdc w]
+puts -nonewline $copy $text
+close $copy
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+read_sdc $checks/flat/$mode.$corner_name.sdc
 set_propagated_clock [all_clocks]
 read_parasitics
 
 # SLACK
 set prefix $checks/flat/$mode.$corner_name
-file mkdir [file dirname $prefix]
 set summary [open $prefix.slack w]
 puts $summary "# ps"
 foreach {side option} {setup -max hold -min} {
@@ -85,7 +168,7 @@ close $summary
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance} > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance} > $prefix.hold.rpt
 check_setup -verbose > $prefix.check_setup.rpt
-report_parasitic_annotation > $prefix.parasitics.rpt
+check_annotation $prefix.parasitics.rpt
 
 # CLOCK ARRIVALS
 # Arrival of each clock's rising edge at every register and SRAM clock pin, early and late, in ps.
