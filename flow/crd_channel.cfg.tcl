@@ -60,5 +60,5 @@ set supply_pin_cut_offset 2.600
 # The routed layout is repaired once more on its own extracted wires, for the few ends that routing
 # took below these margins.
 set eco_setup_margin 5                ;# ps
-set eco_hold_margin 5                 ;# ps
+set eco_hold_margin 8                 ;# ps; in context hold reads 4 to 6 ps worse than alone
 set eco_slew_margin 10                ;# percent of each slew and load limit
