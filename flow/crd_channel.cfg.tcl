@@ -39,6 +39,17 @@ set clock_latency_limit 650           ;# ps at the slow corner
 set clock_ring_delay_cell BUFx4_ASAP7_75t_L
 set clock_offset_cell BUFx4_ASAP7_75t_L   ;# delay on a scheduled SRAM clock pin
 
+# PORT REGISTERS
+# Ports of each interface, whose registers the clock tree holds near their clock's mean arrival.
+set port_interfaces {
+  station {st_*}
+  lanes {up_* dn_*}
+  egress {eg_*}
+  allocation {alloc_* free_*}
+  ring {ring_*}
+}
+set port_register_window 15           ;# ps at the slow corner; the tree held them within 10 (r20)
+
 # TIMING REPAIR
 # The HB delay cells are barred by the *xp* pattern above and freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -98,6 +98,64 @@ while {[gets $schedule line] >= 0} {
 }
 close $schedule
 
+# PORT REGISTERS
+# The port budgets count from each clock's mean register arrival, so the registers behind every interface
+# are held within port_register_window of that mean at the slow corner. One that comes early gets delay
+# buffers on its own clock pin; one that comes late stops the flow, since only a new tree could move it.
+set report [open $results/cts_ports.rpt w]
+set clock_means {}
+foreach clock [all_clocks] {
+  dict set clock_means [get_name $clock] [mean [register_arrivals [get_name $clock] func_slow]]
+}
+set port_buffers 0
+dict for {interface patterns} $port_interfaces {
+  set clock_pins {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $ends {
+      if {[$pin is_top_level_port] || [get_property [$pin instance] is_macro]} {
+        continue
+      }
+      foreach clock_pin [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+        if {[sta::is_clock $clock_pin]} {
+          dict set clock_pins [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+  set offsets {}
+  dict for {name pin} $clock_pins {
+    dict for {clock mean} $clock_means {
+      if {[catch {arrival_at $pin func_slow $clock} time]} {
+        continue
+      }
+      set inserted 0
+      while {$time < $mean - $port_register_window && $inserted < 4} {
+        incr inserted
+        insert_buffer -load_pins [list $pin] -buffer_cell $clock_offset_cell \
+          -buffer_name port_clock_[incr port_buffers] -net_name port_clock_net_$port_buffers
+        estimate_parasitics -placement
+        set time [arrival_at $pin func_slow $clock]
+      }
+      if {$time > $mean + $port_register_window} {
+        error [format "%s is clocked %.1f ps after the mean of %s" $name [expr {$time - $mean}] $clock]
+      }
+      lappend offsets [expr {$time - $mean}]
+    }
+  }
+  if {![llength $offsets]} {
+    error "no register behind the $interface ports"
+  }
+  puts $report [format "%-10s registers %5d, from %+6.1f to %+6.1f ps of their clock's mean" $interface \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+puts $report "delay buffers on port register clock pins: $port_buffers"
+close $report
+
 # TREE CHECKS
 # Every SRAM clock pin off the schedule must arrive within the flops' window at both corners, and every tree
 # within its insertion delay limit at the slow corner. The window gets 5 ps on each side: the check is there
