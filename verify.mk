@@ -5,15 +5,19 @@ BENCH_RUNS := "+test=workload" "+test=latency" "+test=reorder_split" "+test=dist
 BENCH_FILES := tb/crd_tb_pkg.sv tb/crd_tb_host.sv tb/crd_tb_east.sv tb/crd_tb_ring.sv tb/crd_tb.sv
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 4
-CHECKS := check-model check-adder check-proof check-proof-fault check-four-state \
-  signoff-function-channel signoff-function-top \
-  place-channel place-top early-channel early-top check-floorplan \
-  route-channel route-top routed-channel routed-top check-scan-channel check-scan-top check-equivalence-channel check-equivalence-top
+# Two groups run side by side: the function checks at four cores, and the layout and its checks at eight
+# threads. The own checks after sign-off read both routed levels, so they close the layout group.
+CHECKS_FUNCTION := check-model check-adder check-proof check-proof-fault check-four-state \
+  signoff-function-channel signoff-function-top
+CHECKS_LAYOUT := place-channel place-top early-channel early-top check-floorplan \
+  route-channel route-top routed-channel routed-top check-scan-channel check-scan-top \
+  check-equivalence-channel check-equivalence-top
+CHECKS := $(CHECKS_FUNCTION) $(CHECKS_LAYOUT)
 
 .PHONY: check $(CHECKS) bench model
 
 check:
-	@scripts/check.sh $(CHECKS)
+	@scripts/check.sh $(CHECKS_FUNCTION) -- $(CHECKS_LAYOUT)
 
 check-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
