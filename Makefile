@@ -30,7 +30,7 @@ views-channel: $(CHANNEL_VIEWS) $(CHANNEL)/views/crd_channel.fast.lib $(CHANNEL)
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/placed.odb
 images: doc/images/crd_channel_placed.png doc/images/jamun_crd_placed.png \
-  doc/images/crd_channel_routed.png doc/images/jamun_crd_routed.png
+  doc/images/crd_channel_routed.png doc/images/crd_channel_routed_detail.png doc/images/jamun_crd_routed.png
 
 # Each stage's stamp holds a hash of its inputs and changes only with their content; see scripts/stamp.py.
 FORCE:
@@ -185,11 +185,25 @@ doc/images/%_placed.png: $(BUILD_DIR)/%/placed.odb flow/image.tcl
 	IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_FILE=$@ openroad -no_init -exit flow/image.tcl \
 	> $(BUILD_DIR)/$*/logs/image.log 2>&1 || { tail -n 20 $(BUILD_DIR)/$*/logs/image.log; exit 1; }
 
-doc/images/%_routed.png: $(BUILD_DIR)/%/final.def flow/image.tcl
+# Routed pictures are drawn by KLayout from the merged GDS, with the supply layers M5 and up left out and the
+# macros outlined from the DEF. The close-up shows rows, cells and wires beside one register file.
+LAYOUT_PICTURE := $(KLAYOUT_PYTHON) scripts/layout_picture.py
+
+doc/images/crd_channel_routed.png: $(CHANNEL)/final.gds $(CHANNEL)/final.def scripts/layout_picture.py
 	mkdir -p $(@D)
-	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD_DIR)/$* QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final \
-	IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_FILE=$@ openroad -no_init -exit flow/image.tcl \
-	> $(BUILD_DIR)/$*/logs/image_routed.log 2>&1 || { tail -n 20 $(BUILD_DIR)/$*/logs/image_routed.log; exit 1; }
+	$(LAYOUT_PICTURE) --gds $(CHANNEL)/final.gds --def $(CHANNEL)/final.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --width 1600 --out $@
+
+doc/images/crd_channel_routed_detail.png: $(CHANNEL)/final.gds $(CHANNEL)/final.def scripts/layout_picture.py
+	mkdir -p $(@D)
+	$(LAYOUT_PICTURE) --gds $(CHANNEL)/final.gds --def $(CHANNEL)/final.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --window 31 62 41 68 --resolution 0.00625 --show 100/0 --out $@
+
+doc/images/jamun_crd_routed.png: $(TOP)/final.gds $(TOP)/final.def $(CHANNEL)/views/crd_channel.lef scripts/layout_picture.py
+	mkdir -p $(@D)
+	$(LAYOUT_PICTURE) --gds $(TOP)/final.gds --def $(TOP)/final.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	  --lef $(CHANNEL)/views/crd_channel.lef --width 1200 --out $@
 
 # STATIC DROP ESTIMATE
 # Default activity at placement; sign-off's figure comes from the workload.

@@ -37,18 +37,27 @@ $(CHECK_DIR)/flat/%.fast.slack: $(FLAT_INPUTS)
 signoff-flat-timing: $(FLAT_SLACK)
 	$(PYTHON) scripts/flat_timing.py --dir $(CHECK_DIR)/flat --out $(CHECK_DIR)/flat_timing.txt
 
+# RUN names the layouts that the checks read in the generated tables, for example RUN="r23 at 1a2b3c4".
+# make doc-tables copies the tables of a recorded run into the documents.
+RUN ?= the build checked at commit $(shell git rev-parse --short HEAD)
+.PHONY: doc-tables
+doc-tables: $(CHECK_DIR)/clock_schedule.rst $(CHECK_DIR)/hold_tally.rst
+	cp $(CHECK_DIR)/clock_schedule.rst doc/clock_schedule.rst
+	cp $(CHECK_DIR)/hold_tally.rst doc/hold_tally.rst
+
 # CLOCK TREE
 # The functional sessions dump every register and SRAM clock pin's arrival; the slow corner is judged.
 signoff-clock-tree: $(CHECK_DIR)/flat/func.slow.slack $(CHECK_DIR)/flat/func.fast.slack
 	$(PYTHON) scripts/clock_tree_check.py --arrivals $(CHECK_DIR)/flat/func.slow.arrivals \
 	  --also $(CHECK_DIR)/flat/func.fast.arrivals --schedule constraints/skew_schedule.csv \
-	  --out $(CHECK_DIR)/clock_tree.txt
+	  --out $(CHECK_DIR)/clock_tree.txt --table $(CHECK_DIR)/clock_schedule.rst --run "$(RUN)"
 
 # CELLS
 # The top comes first, and each channel counts once for each of its instances there.
 signoff-hold:
 	$(PYTHON) scripts/hold_tally.py jamun_crd=$(TOP)/final.def crd_channel=$(CHANNEL)/final.def \
-	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --out $(CHECK_DIR)/hold_tally.txt
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --out $(CHECK_DIR)/hold_tally.txt \
+	  --table $(CHECK_DIR)/hold_tally.rst --run "$(RUN)"
 
 signoff-vt:
 	$(PYTHON) scripts/vt_share.py jamun_crd=$(TOP)/final.def crd_channel=$(CHANNEL)/final.def \
