@@ -45,7 +45,7 @@
     }
   ],
   "bench": {
-    "top": "crd_tb",
+    "top": "crd_channel_tb",
     "files": [
       "rtl/crd_east_stations.sv",
       "rtl/crd_merge_point.sv",
@@ -69,7 +69,9 @@
       "tb/crd_tb_host.sv",
       "tb/crd_tb_east.sv",
       "tb/crd_tb_ring.sv",
-      "tb/crd_tb.sv"
+      "tb/crd_tb.sv",
+      "tb/crd_tb_channel.sv",
+      "tb/crd_channel_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -91,7 +93,7 @@
       "+test=reset_sweep"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_channel0"
+    "instance": "top_bench.dut.u_channel0"
   },
   "spec": "doc/plan.rst",
   "model": "model/crd_model.py",
