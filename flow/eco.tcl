@@ -95,17 +95,36 @@ proc eco_round {round} {
 }
 
 # ROUNDS
-# The first round's new buffers are placed and routed only at its end, and some of their nets came out
-# longer than the repair had taken them to be: r18 ended with 8 pins over the slew limit. A second round
-# repairs them on their own extracted wires.
+# Each round's new buffers are placed and routed only at its end, and the router's clean-up moves some of
+# the nets around them, so a round can leave misses that its repair did not see: in r20 eight pins over
+# the slew limit, in r22 a reset net that round 2 detoured, which took the worst path from -14 to -37 ps.
+# Rounds go on, each on the extraction of the last, until setup and hold meet, at most eco_rounds of them.
+proc worst_slack {side} {
+  with_output_to_variable text [list report_worst_slack -$side -digits 2]
+  if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+    error "no worst $side slack in: $text"
+  }
+  return $slack
+}
+
+set eco_rounds 4
 file delete $results/eco_summary.rpt
-eco_round 1
-extract_routed eco_round1
-read_modes
-with_output_to_variable between [list report_worst_slack -max -digits 2]
-with_output_to_variable slew_report [list report_check_types -max_slew -violators]
-puts "after round 1: $between, [regexp -all {VIOLATED} $slew_report] slew violations"
-eco_round 2
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  eco_round $round
+  extract_routed eco_round$round
+  read_modes
+  set setup [worst_slack max]
+  set hold [worst_slack min]
+  with_output_to_variable slew_report [list report_check_types -max_slew -violators]
+  set slews [regexp -all {VIOLATED} $slew_report]
+  puts "after round $round: setup $setup ps, hold $hold ps, $slews slew violations"
+  set summary [open $results/eco_summary.rpt a]
+  puts $summary "after round $round: setup $setup ps, hold $hold ps, slew violations $slews"
+  close $summary
+  if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+    break
+  }
+}
 
 # FILL
 filler_placement $fill_cells
