@@ -48,9 +48,11 @@ The ingress pipelines of the switch belong beside the west edge, and the egress 
 Supply
 ------
 
-VDD and VSS come in on M8 (horizontal) and M9 (vertical) straps, 1.6 um wide, one of each rail every 15 um. The block expects a feed point on each rail's M9 straps every 30 um in both directions, about 126 per rail over the outline (9 x 14). The whole static drop limit of 2% per rail (0.5% in a channel and 1.5% at the top) is taken from those feed points down, so the chip's drop above them needs its own budget.
+VDD and VSS come in on M8 (horizontal) and M9 (vertical) straps, 2.0 um wide, one of each rail every 10 um. The block expects a feed point on each rail every 30 um in both directions, about 126 per rail over the outline (9 x 14). The whole static drop limit of 2% per rail (0.5% in a channel and 1.5% at the top) is taken from those feed points down, so the chip's drop above them needs its own budget.
 
-Our power estimate is about 300 mW, 0.48 A per rail, of which 114 mW is SRAM power. The sign-off power figure from the sustained workload replaces it.
+Sign-off's power from the sustained workload was 440 mW for the block (run r21), 0.63 A per rail at 0.7 V, of which each channel takes about 94 mW.
+
+Each channel is a hardened partition whose supply pins are its own M6 straps, which the top's M7 straps cross and join by vias. In the channel's LEF each strap is written as a row of 5 um pins on the same metal, cut midway between the top's M7 straps, so that every M7 via lands inside one piece. The metal and the vias are the same as with whole straps. The drop analysis puts a block's current at the centre of each of its pin shapes, so whole straps fed each channel's 135 mA in on its centre line, where the top read 2.5% on VDD and 3.2% on VSS (r19), while the pieces spread it along the straps as the channel's M5 straps take it out (0.61% and 0.87%, r21). To compare, the top's grid was built with the whole-strap LEF and with the pieces, and the two via sets were listed and compared one by one: both had the same 325,463 vias at the same places. The LEF of the pieces is the abstract that the block is signed off with.
 
 Clocks and port budgets
 -----------------------

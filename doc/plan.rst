@@ -287,6 +287,24 @@ Clock tree
 - Insertion delay is at most 650 ps, to balance with the stations outside. The channel's own tree takes about 300 ps for its 62,000 cells (the sign-off command's notes give that for 52,000 ASAP7 cells in LVT with a BUFx12 tree on M5), which leaves about 350 ps for the top's path from the centre of the north edge to the four channel clock pins.
 - Skew is at most 60 ps inside a partition and 120 ps across the block. The four channels are one hardened block, so the top must bring their clock pins within 120 - 60 = 60 ps of each other.
 - Scheduled offsets are outside these limits. Each one stands in the skew schedule with its reason and its measured arrival, and must land within 20 ps of plan after routing.
+- Port budgets count from each clock's mean register arrival, so the registers behind every interface are held within 15 ps of that mean at the slow corner. The tree script finds them by fan-out and fan-in from the ports, delays an early one on its own clock pin and stops on a late one. The trees of r20 and r21 held them within 10 ps without help.
+- In ``shift`` the scan clock enters both clock pins of a channel, but the top brings them from two trees. Flat timing of r21 put each channel's ring registers from 4 ps before to 47 ps after its core registers (slow and fast corners, four channels). The channel's shift constraints close every path between its trees for ``clk_ring`` from 20 ps before to 60 ps after ``clk_core``, and the top must keep its channel pins inside that window, which flat hold in ``shift`` checks.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The layout tool repairs against its own timer. On the routed channel of r20, with the same parasitics as sign-off, that timer read the register paths within 1 ps of sign-off at both corners (worst setup +10.4 against +11.4 ps, worst hold +10.4 against +10.4 ps). Port paths read worse in setup, inputs by up to 5 ps and outputs by about 9 ps, because the tool derates the reference register's clock to its early value and credits part of it back. That difference stays on the safe side. With its own extraction the tool read 9% more capacitance, and its figures lay 7 to 27 ps below sign-off's (run r22).
+
+===========================  =========  ==========  ==============================================
+Margin                       Channel    Top         Basis
+===========================  =========  ==========  ==============================================
+setup, routed repair         5 ps       5 ps        1 ps of timer spread and route detours of the
+                                                    repair's own buffers
+hold, routed repair          8 ps       5 ps        1 ps of spread, and inside the channel hold
+                                                    reads 4 to 6 ps worse in context than alone
+hold, tree stage             15 ps      10 ps       kept from r18 to r21; what routing takes below
+                                                    the routed margins is repaired there
+===========================  =========  ==========  ==============================================
 
 Budgets
 -------
