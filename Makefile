@@ -20,6 +20,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 include tools/tools.mk
 include verify.mk
 include signoff.mk
+include handoff.mk
 
 .PHONY: all synth-channel place-channel views-channel route-channel synth-top place-top route-top images check-floorplan ir-estimate clean FORCE
 all: place-top images check-floorplan
