@@ -65,14 +65,9 @@ set_output_delay {*}$core_clock -min 0 $east_outputs
 # tie cell and its short wire to the pin, which keeps it timed without the half period of a registered hop.
 set_input_delay {*}$core_clock -max 100 [get_ports {channel_id[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {channel_id[*]}]
-# The core reset comes from one register of the top's reset synchronizer, whose inverter drives it straight
-# to the pin. In r21 it reached the four channels 235 to 280 ps after the top's mean clock arrival, so the
-# outside gets 320 ps and the channel's synchronous reset tree, which fans out across the whole channel and
-# missed by 37 ps within half the period (r22), gets the rest.
-set_input_delay {*}$core_clock -max 320 [get_ports core_rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports core_rst_n]
-set_input_delay {*}$core_clock -max 480 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set north_inputs [get_ports {core_rst_n scan_in[*]}]
+set_input_delay {*}$core_clock -max 480 $north_inputs
+set_input_delay {*}$core_clock -min 0 $north_inputs
 set_output_delay {*}$core_clock -max 480 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 

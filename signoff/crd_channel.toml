@@ -78,14 +78,6 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 
-# The core reset comes straight from one register of the top's reset synchronizer, which took 235 to 280 ps
-# after the top's mean clock arrival to reach the channels in r21, so the channel gets the rest of the period.
-[[timing.port]]
-name = "core_rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.32]
-driver = "BUFx4_ASAP7_75t_R"
-
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
