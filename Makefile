@@ -144,12 +144,12 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 define layout_stages
-$(2)/cts.hash: $(2)/placed.odb FORCE
+$(2)/cts.hash: $(2)/placed.odb $(3) FORCE
 	@$$(STAMP) $$@ $$< $(3) flow/cts.tcl flow/scenes.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc --text "$$(PNR_VERSION)"
 $(2)/cts.odb: $(2)/cts.hash
 	$$(call pnr_stage,$(1),$(2),cts)
 
-$(2)/groute.hash: $(2)/cts.odb FORCE
+$(2)/groute.hash: $(2)/cts.odb $(3) FORCE
 	@$$(STAMP) $$@ $$< $(3) flow/route_global.tcl flow/scenes.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc --text "$$(PNR_VERSION)"
 $(2)/groute.odb: $(2)/groute.hash
 	$$(call pnr_stage,$(1),$(2),route_global)
@@ -159,7 +159,7 @@ $(2)/routed.hash: $(2)/groute.odb FORCE
 $(2)/routed.odb: $(2)/routed.hash
 	$$(call pnr_stage,$(1),$(2),route_detail)
 
-$(2)/eco.hash: $(2)/routed.odb FORCE
+$(2)/eco.hash: $(2)/routed.odb $(3) FORCE
 	@$$(STAMP) $$@ $$< $(3) flow/eco.tcl flow/droute.tcl flow/extraction.tcl flow/parasitics.tcl flow/scenes.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc --text "$$(PNR_VERSION)"
 $(2)/eco.odb: $(2)/eco.hash
 	$$(call pnr_stage,$(1),$(2),eco)
