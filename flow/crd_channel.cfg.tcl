@@ -70,6 +70,6 @@ set supply_pin_cut_offset 2.600
 # ECO
 # The routed layout is repaired once more on its own extracted wires, for the few ends that routing
 # took below these margins.
-set eco_setup_margin 5                ;# ps
+set eco_setup_margin 15               ;# ps; at 5 ps the rounds stalled at -14 ps and detoured a reset net (r22)
 set eco_hold_margin 8                 ;# ps; in context hold reads 4 to 6 ps worse than alone
 set eco_slew_margin 10                ;# percent of each slew and load limit
