@@ -24,3 +24,7 @@ r18,crd_channel,RTL frozen (0b6a5a5),"routed, repaired, full sign-off",-15.3,-22
 r19,jamun_crd,top RTL after freeze (4c873de),"routed, repaired, sign-off without the constraint audit",-19.9,-57.9,met,438 tracks (38 short edges),0,112751
 r20,crd_channel,RTL frozen (0b6a5a5),"routed, repaired twice, sign-off slack and electrical",0.0,0.0,10.4,9659 tracks (0 short edges),0,20110
 r21,jamun_crd,top RTL after freeze (4c873de),"routed, repaired twice, whole sign-off",0.0,0.0,-2.6,539 tracks (13 short edges),0,112225
+r22a,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in four rounds at a 5 ps setup margin (layout tool's reading)",-37.4,,9.9,9245 tracks (0 short edges),0,
+r22b,crd_channel,resynthesized with a 320 ps core reset budget,global route stopped (GRT-0232),,,,not routed,not routed,
+r22,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in four rounds at a 15 ps setup margin, sign-off slack and electrical",-3.6,,10.0,9245 tracks (0 short edges),0,20158
+r23a,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in four rounds at a 5 ps setup margin, sign-off slack and electrical",-1.1,-1.1,6.2,429 tracks (19 short edges),0,112323
