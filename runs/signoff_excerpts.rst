@@ -1,9 +1,32 @@
 Sign-off report excerpts
 ========================
 
+Channel, layout r22, ``make routed-channel`` at commit ``eb9b40b`` (``signoff run signoff/crd_channel.toml
+--only slack,electrical,routing,macros,grid -j 4``), 2026-12-25, with the channel's slack row in
+``signoff/pending``. Lines are cut at 200 characters::
+
+    PASS  grid         7 of 7 items passed, 55 s
+    PASS  macros       7 of 7 items passed, 83 s
+    PASS  electrical   13 of 13 items passed, 842 s
+    OPEN  slack        35 of 36 items passed, 843 s
+            fail setup/func/SS: -0.003623 ns (at least 0), eg_ready to u_egress.out_entry[67]$_DFFE_PP_/D; 3 of 43688 endpoints miss, by 0.005873 ns in all
+    PASS  routing      5 of 5 items passed, 992 s
+    figures: wire_length_um=1.0249e+06 period_ns=0.952 setup_slack_ns=-0.003623 hold_slack_ns=0.010032
+    SIGNOFF PARTIAL crd_channel (not signed off): 4 passed; open: slack; not run: lock, design, bench, ...
+
+Top, layout r23a, ``signoff run signoff/jamun_crd.toml --only slack,electrical -j 4`` at commit ``eb9b40b``,
+2026-12-25, with r21's slack row still in ``signoff/pending``::
+
+    PASS  electrical   13 of 13 items passed, 508 s
+    OPEN  slack        35 of 36 items passed, 509 s
+            fail setup/func/SS: -0.001116 ns (at least 0), u_channel1/eg_valid to u_merge1.g_skid.u_skid.entry[347]$_DFFE_PP_/D; 1 of 49889 endpoints miss, by 0.001116 ns in all
+    figures: period_ns=0.952 setup_slack_ns=-0.001116 hold_slack_ns=0.006204
+    SIGNOFF PARTIAL jamun_crd (not signed off): 1 passed; open: slack; not run: lock, design, bench, ...
+
 Channel, layout r20, whole run with ``--record`` at commit ``8b983d9``
 (``signoff run signoff/crd_channel.toml --record -j 8``), 2026-12-25. Lines are cut at 200 characters and
-notes are left out; the mutants check noted four survivors (listed in the README)::
+notes are left out; the mutants check noted four survivors, of which the channel bench at its own ports
+later caught one (``tb/README.rst``)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
