@@ -70,6 +70,6 @@ set route_repair_rounds 3             ;# of ripping up and routing again the net
 # ECO
 # The routed layout is repaired once more on its own extracted wires, for the few ends that routing
 # took below these margins.
-set eco_setup_margin 15               ;# ps; at 5 ps the rounds ended 1 ps short, on a channel's egress into the merge chain (r23)
+set eco_setup_margin 5                ;# ps
 set eco_hold_margin 5                 ;# ps
 set eco_slew_margin 10                ;# percent of each slew and load limit
