@@ -298,8 +298,11 @@ The layout tool repairs against its own timer. On the routed channel of r20, wit
 ===========================  =========  ==========  ==============================================
 Margin                       Channel    Top         Basis
 ===========================  =========  ==========  ==============================================
-setup, routed repair         5 ps       5 ps        1 ps of timer spread and route detours of the
-                                                    repair's own buffers
+setup, routed repair         15 ps      5 ps        1 ps of timer spread and the detours that the
+                                                    router's clean-up gives the repair's own nets; at
+                                                    5 ps the channel's rounds stalled at -14 ps and
+                                                    then lost a reset net to a detour (r22), while
+                                                    15 ps at the top ended worse (r23b)
 hold, routed repair          8 ps       5 ps        1 ps of spread, and inside the channel hold
                                                     reads 4 to 6 ps worse in context than alone
 hold, tree stage             15 ps      10 ps       kept from r18 to r21; what routing takes below
