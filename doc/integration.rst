@@ -65,7 +65,7 @@ clk_ring   ``clk_ring``, asynchronous          4.0 ns    120 / 8 ps
 clk_scan   ``clk_core`` and ``clk_ring``       10 ns     120 / 8 ps
 =========  ==================================  ========  ===============
 
-The block's insertion delay is at most 650 ps, so that its port registers are clocked together with the stations outside. Port delays are taken from the clock's mean arrival at the port registers.
+The block's insertion delay is at most 650 ps, so that its port registers are clocked together with the stations outside. Port delays count from the clock's mean arrival at the top's own registers, which is 380.4 ps at SS and 244.2 ps at FF on ``clk_core``, and 365.8 ps and 233.8 ps on ``clk_ring`` (runs r22 and r23a). The registers behind each interface lie within 15 ps of that mean. ``doc/clock_schedule.rst`` gives the insertion delay and skew of each partition and of the block, the scheduled offset of each check bank's ``wclk`` with its measured arrival, and these means; it is generated from the flat timing of the layouts it names. The hand-off constraints (``make handoff``) write each budget against a named reference register, with the mean at each corner as a comment.
 
 ==========================================  =============  ============
 Ports                                       Inside block   Left outside
