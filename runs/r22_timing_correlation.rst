@@ -104,3 +104,9 @@ the top's reset register reached the channels 235 to 280 ps after its mean clock
 that budget, so the netlist changed, and its layout failed in global routing: after the first repair hold
 read -113 ps in the crossbar, where congestion had taken the clock nets' spacing rule, and the incremental
 route stopped with GRT-0232. The change was taken back.
+
+The port registers were read once more on the routed channel with its final extraction, by hand with the
+tree stage's query: station -7.4 to +12.0 ps, lanes -8.2 to +12.0 ps, egress -8.4 to +8.8 ps, allocation
+-4.4 to -2.3 ps and ring -1.0 to +0.8 ps of the mean, all inside the 15 ps window. The 31 ps between the
+capture clock of ``u_egress.out_entry[67]`` and the reference register in sign-off's report of the worst
+path is mostly the derates: setup takes the capture at its early arrival and the reference at its late one.
