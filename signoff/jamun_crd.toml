@@ -109,9 +109,9 @@ reason = "each synchronized reset reaches the other domain only through a synchr
 
 [[crossing]]
 scheme = "other"
-from = ["u_channel*.scan_out", "u_reset.channel_ring_rst_n[3]"]
+from = ["u_channel*.scan_out", "u_reset.channel_ring_rst_n"]
 to = ["scan_out"]
-reason = "scan chains end there; scan_out is read only in shift, where one clock drives both trees"
+reason = "scan chains end there, and the stitch by location picks which ring reset register ends a chain; scan_out is read only in shift, where one clock drives both trees"
 
 [[crossing]]
 scheme = "other"
