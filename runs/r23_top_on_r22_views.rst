@@ -103,3 +103,26 @@ shift  FF      +4,664 ps       +6.2 ps
 +69.5 ps against +70 planned), hold cells 4.03% of cell area, SLVT 11.3%, starting utilization 63.4%.
 Scan shift passed through all 4 chains of the channel and all 20 of the top, the four-state runs passed,
 and the final netlists of both levels were proved equal to the RTL (``make check-equivalence-*``, exit 0).
+
+Hand-off on r22 and r23a
+------------------------
+
+``make handoff`` wrote every view of both levels from the build folder, and ``make handoff-check`` read the
+top from the hand-off files in OpenSTA and set it beside sign-off's ``--only slack,electrical`` run of r23a
+(``SIGNOFF_TOP_DIR=build/signoff/jamun_crd.slack``). The channel's hand-off LEF and Liberty equal the views
+that the top was built on.
+
+=====  =====  ======  ==========  ==========  ==========
+Mode   Check  Corner  Hand-off    Sign-off    Difference
+=====  =====  ======  ==========  ==========  ==========
+func   setup  SS      +2.9 ps     -1.1 ps     +4.0 ps
+func   hold   FF      +5.8 ps     +6.2 ps     -0.4 ps
+shift  setup  SS      +4,460 ps   +4,428 ps   +32.7 ps
+shift  hold   FF      +5.8 ps     +6.2 ps     -0.4 ps
+=====  =====  ======  ==========  ==========  ==========
+
+The check failed on the shift mode's setup, which differs by more than its 10 ps tolerance on a path with
+4.4 ns of slack: the hand-off reads the channel flat (``ring_out_data[22]`` from channel 3's ring node) and
+sign-off through the channel's view. The functional setup differs by 4 ps for the same reason, on sign-off's
+one miss. The timer also warned of 2 input ports without an input delay in ``func``, and left 13,203
+drivers partly annotated on nets across a channel's edge, as in r21; neither was looked into further.
