@@ -126,3 +126,19 @@ The check failed on the shift mode's setup, which differs by more than its 10 ps
 sign-off through the channel's view. The functional setup differs by 4 ps for the same reason, on sign-off's
 one miss. The timer also warned of 2 input ports without an input delay in ``func``, and left 13,203
 drivers partly annotated on nets across a channel's edge, as in r21; neither was looked into further.
+
+Whole sign-off run of r23a
+--------------------------
+
+``signoff run signoff/jamun_crd.toml --record -j 8`` at ``756592e`` took 77 minutes and ended in ``SIGNOFF
+FAIL``: 26 checks passed, among them the constraint audit, DRC, LVS, routing, IR, gatesim, mutants and the
+goals, which judged all three on measured values (67.23 GB/s, 14 cycles, 126,133 um2).
+
+- ``slack`` stayed open on its pending row (-1.1 ps, above).
+- ``crossings`` failed on an unlisted crossing from ``u_reset.channel_ring_rst_n[2]`` to ``scan_out[16]``.
+  The stitch by location now ends chain 16 on that register, while the entry named bit 3, which ended a chain
+  in r21. The entry now names the whole register, and ``--only crossings`` passed afterwards.
+- ``levels`` failed because no run of the channel's own has judged the GDS of r22; only its routed checks ran.
+  Without it the top counts no channel power: the power figure fell from 440.2 mW (r21) to 65.0 mW, the top's
+  logic alone, and the drop (0.56% on VDD, 0.73% on VSS) leaves the channels' current out. The row stands in
+  ``signoff/pending`` until the channel has a whole run.

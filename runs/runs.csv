@@ -27,4 +27,5 @@ r21,jamun_crd,top RTL after freeze (4c873de),"routed, repaired twice, whole sign
 r22a,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in four rounds at a 5 ps setup margin (layout tool's reading)",-37.4,,9.9,9245 tracks (0 short edges),0,
 r22b,crd_channel,resynthesized with a 320 ps core reset budget,global route stopped (GRT-0232),,,,not routed,not routed,
 r22,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in four rounds at a 15 ps setup margin, sign-off slack and electrical",-3.6,,10.0,9245 tracks (0 short edges),0,20158
-r23a,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in four rounds at a 5 ps setup margin, sign-off slack and electrical",-1.1,-1.1,6.2,429 tracks (19 short edges),0,112323
+r23a,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in four rounds at a 5 ps setup margin, whole sign-off",-1.1,-1.1,6.2,429 tracks (19 short edges),0,112323
+r23b,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in four rounds at a 15 ps setup margin (layout tool's reading)",-6.1,,6.1,429 tracks (19 short edges),0,

@@ -1,6 +1,52 @@
 Sign-off report excerpts
 ========================
 
+Top, layout r23a, whole run with ``--record`` at commit ``756592e``
+(``signoff run signoff/jamun_crd.toml --record -j 8``), 2026-12-25, 77 minutes. Lines are cut at 200
+characters and notes are left out. The crossings entry was widened after this run (``345f67f``), and
+``--only crossings`` then passed 10 of 10 items::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 55 s
+    PASS  design       14 of 14 items passed, 60 s
+    PASS  grid         7 of 7 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 181 s
+    FAIL  crossings    8 of 10 items passed, 186 s
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_reset.channel_ring_rst_n[2] (clk_ring) to scan_out[16] (clk_core). Mend the design, or list them (drafts in /var/cache/jamun-crd/b
+            fail other/u_channel*.scan_out: u_reset.channel_ring_rst_n[3]: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv (an input that the SDC times as synchronous 
+    PASS  bench        16 of 16 items passed, 211 s
+    PASS  rtl          6 of 6 items passed, 450 s
+    PASS  parasitics   3 of 3 items passed, 653 s
+    PASS  electrical   13 of 13 items passed, 654 s
+    OPEN  slack        35 of 36 items passed, 658 s
+            fail setup/func/SS: -0.001116 ns (at least 0), u_channel1/eg_valid to u_merge1.g_skid.u_skid.entry[347]$_DFFE_PP_/D; 1 of 49889 endpoints miss, by 0.001116 ns in all [open: setup -1.1 ps at SS
+    PASS  corners      11 of 11 items passed, 666 s
+    PASS  coverage     3 of 3 items passed, 682 s
+    PASS  gatesim      24 of 24 items passed, 705 s
+    PASS  power        4 of 4 items passed, 860 s
+    PASS  macros       15 of 15 items passed, 944 s
+    PASS  ir           2 of 2 items passed, 1117 s
+    PASS  lvs          7 of 7 items passed, 1264 s
+    PASS  mutants      2 of 2 items passed, 3365 s
+    PASS  drc          3 of 3 items passed, 3550 s
+    PASS  routing      5 of 5 items passed, 3778 s
+    PASS  exceptions   3 of 3 items passed, 3788 s
+    PASS  clocks       13 of 13 items passed, 3788 s
+    PASS  constrained  19 of 19 items passed, 3789 s
+    PASS  sdc          21 of 21 items passed, 3793 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail crd_channel: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=77022 die_area_um2=1.2613e+05 core_area_um2=1.2535e+05 cell_area_um2=14666 wire_length_um=9.7382e+05 power_mw=64.972 period_ns=0.952 
+    SIGNOFF FAIL jamun_crd (not signed off): 26 passed; failed: crossings, levels; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
 Channel, layout r22, ``make routed-channel`` at commit ``eb9b40b`` (``signoff run signoff/crd_channel.toml
 --only slack,electrical,routing,macros,grid -j 4``), 2026-12-25, with the channel's slack row in
 ``signoff/pending``. Lines are cut at 200 characters::
