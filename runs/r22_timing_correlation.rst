@@ -110,3 +110,13 @@ tree stage's query: station -7.4 to +12.0 ps, lanes -8.2 to +12.0 ps, egress -8.
 -4.4 to -2.3 ps and ring -1.0 to +0.8 ps of the mean, all inside the 15 ps window. The 31 ps between the
 capture clock of ``u_egress.out_entry[67]`` and the reference register in sign-off's report of the worst
 path is mostly the derates: setup takes the capture at its early arrival and the reference at its late one.
+
+How the r22 results were made
+-----------------------------
+
+The 15 ps margin was tried outside make, by a copy of ``flow/eco.tcl`` that set the margin after opening the
+routed database, on a copy of r22's routed database. Once it was chosen, its results were copied into the
+build folder and the stamps of the stages before the repair, which do not read the margin, were written
+again by hand instead of running those stages a third time. ``make`` therefore did not itself produce the
+repaired channel of r22. The repair reads the same inputs in both cases, and the two builds above repeated
+byte for byte, but the rebuild from a clean checkout (CI) is what will show it.
