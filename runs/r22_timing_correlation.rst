@@ -120,3 +120,13 @@ build folder and the stamps of the stages before the repair, which do not read t
 again by hand instead of running those stages a third time. ``make`` therefore did not itself produce the
 repaired channel of r22. The repair reads the same inputs in both cases, and the two builds above repeated
 byte for byte, but the rebuild from a clean checkout (CI) is what will show it.
+
+Sign-off's other checks on r22
+------------------------------
+
+Besides its routed checks, channel r22 had ``signoff run --only placement,size,structure,crossings,equiv,
+lvs,drc,power,ir,antenna -j 8`` (17 minutes, ``build/signoff/crd_channel.physical``): all nine that apply
+passed. Crossings passed with the shift window's source latency in the constraints, DRC and LVS passed, the
+workload's power was 93.9 mW and the drop 0.113% on VDD and 0.101% on VSS. Not run on r22: the constraint
+audit (sdc, clocks, constrained, exceptions), the function group, gatesim, rtl and corners, which a whole run
+takes and which decides the top's ``levels`` check.

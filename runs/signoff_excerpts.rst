@@ -1,6 +1,21 @@
 Sign-off report excerpts
 ========================
 
+Channel, layout r22, ``signoff run signoff/crd_channel.toml --only placement,size,structure,crossings,equiv,lvs,drc,power,ir,antenna -j 8``
+at commit ``00ef9f7``, 2026-12-25::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  placement    4 of 4 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  crossings    8 of 8 items passed, 108 s
+    PASS  equiv        6 of 6 items passed, 137 s
+    PASS  lvs          7 of 7 items passed, 208 s
+    PASS  drc          3 of 3 items passed, 483 s
+    PASS  power        4 of 4 items passed, 918 s
+    PASS  ir           2 of 2 items passed, 1045 s
+    SIGNOFF PARTIAL crd_channel (not signed off): 9 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rtl, frozen, macros, grid, routing, corners, parasitics, slac
+
 Top, layout r23a, whole run with ``--record`` at commit ``756592e``
 (``signoff run signoff/jamun_crd.toml --record -j 8``), 2026-12-25, 77 minutes. Lines are cut at 200
 characters and notes are left out. The crossings entry was widened after this run (``345f67f``), and
