@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+from timing_report import report_paths
+
 SIDES = {"setup": "setup.rpt", "hold": "hold.rpt"}
 
 
@@ -26,27 +28,6 @@ def read_slack(path):
     if set(figures) != set(SIDES):
         fail(f"{path} lacks the {' or '.join(sorted(set(SIDES) - set(figures)))} figures")
     return figures
-
-
-def worst_paths(path, count):
-    """(slack, startpoint, endpoint) of the first paths of a report_checks report."""
-    if not path.is_file():
-        fail(f"{path} is missing")
-    paths = []
-    start = end = None
-    for line in path.read_text().splitlines():
-        if line.startswith("Startpoint:"):
-            start = line.split(None, 1)[1]
-        elif line.startswith("Endpoint:"):
-            end = line.split(None, 1)[1]
-        else:
-            match = re.match(r"\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", line)
-            if match:
-                if start is None or end is None:
-                    fail(f"a slack without its start or end point in {path}")
-                paths.append((float(match.group(1)), start, end))
-                start = end = None
-    return sorted(paths)[:count]
 
 
 def main():
@@ -82,7 +63,7 @@ def main():
             details.append(f"{mode} {corner} parasitics: {' '.join(annotation.read_text().split())}")
             for side, report in SIDES.items():
                 details.append(f"{mode} {corner} {side}, worst paths ({prefix}.{report}):")
-                for slack, start, end in worst_paths(Path(f"{prefix}.{report}"), options.paths):
+                for slack, start, end in report_paths(Path(f"{prefix}.{report}"), fail)[:options.paths]:
                     details.append(f"  {slack:9.2f}  {start} -> {end}")
 
     text = "\n".join(lines + [""] + details)

@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+from timing_report import report_paths
+
 CORNERS = {"slow": "SS", "fast": "FF"}
 SIDES = ("setup", "hold")
 
@@ -32,22 +34,10 @@ def read_slack(path):
 
 def worst_path(path, scale):
     """(slack in ps, startpoint, endpoint) of the worst path of a report_checks report in ps or ns."""
-    if not path.is_file():
-        fail(f"{path} is missing")
-    paths = []
-    start = end = None
-    for line in path.read_text().splitlines():
-        if line.startswith("Startpoint:"):
-            start = line.split(None, 1)[1]
-        elif line.startswith("Endpoint:"):
-            end = line.split(None, 1)[1]
-        else:
-            match = re.match(r"\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", line)
-            if match:
-                paths.append((float(match.group(1)) * scale, start, end))
+    paths = report_paths(path, fail, scale)
     if not paths:
         fail(f"no path in {path}")
-    return min(paths)
+    return paths[0]
 
 
 def timer_warnings(log):
