@@ -6,11 +6,8 @@ create_clock -name clk_scan -period 10000 [get_ports {clk_core clk_ring}]
 set_clock_uncertainty -setup 120 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
-# The top drives the two pins from trees of their own, and its clk_ring reached the channels' ring registers
-# from 4 ps before to 47 ps after their core registers (r21, flat timing). Every path between the two trees
-# is therefore closed for a clk_ring that arrives from 20 ps before to 60 ps after clk_core.
-set_clock_latency -source -early -20 [get_ports clk_ring]
-set_clock_latency -source -late 60 [get_ports clk_ring]
+# The two pins are taken in phase here. The top drives them from trees of their own, and the layout flow
+# closes the paths between the trees for a window of skew, in crd_channel.shift_window.sdc.
 
 # CASE ANALYSIS
 # Shift holds scan_en high and both resets at their inactive level.

@@ -34,10 +34,15 @@ foreach macro $sram_masters {
 # Setup is judged at the slow corner and hold at the fast one, in the functional and the shift mode.
 # The shift mode is loaded beside the functional one because the functional constraints hold scan_en
 # at 0, and the crossings between the two clock trees only become one clock in shift.
+# A level may add a window of skew between its clock pins in shift, which the flow closes and sign-off,
+# with both pins in phase, does not read (constraints/LEVEL.shift_window.sdc).
 proc read_modes {} {
   global level
   foreach mode {func shift} {
     read_sdc -mode $mode constraints/$level.$mode.sdc
+  }
+  if {[file exists constraints/$level.shift_window.sdc]} {
+    read_sdc -mode shift constraints/$level.shift_window.sdc
   }
 }
 
