@@ -28,8 +28,9 @@ proc cell_states {} {
   return $states
 }
 
-# One round: repair on the extracted layout, legalize what changed, and route its nets again.
-proc eco_round {round} {
+# One round: repair on the extracted layout, legalize what changed, and route its nets again. A round
+# with skew first clocks the last failing registers later (LAST ENDS BY CLOCK SKEW below).
+proc eco_round {round {skew 0}} {
   global results hold_cells eco_setup_margin eco_hold_margin eco_slew_margin route_repair_rounds
   set block [ord::get_db_block]
   set routed_cells [cell_states]
@@ -37,6 +38,9 @@ proc eco_round {round} {
   # REPAIR
   global_route -start_incremental
   restore_port_buffers
+  if {$skew} {
+    skew_last_ends $round
+  }
   repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_timing_keeping_ports -setup -skip_buffer_removal -setup_margin $eco_setup_margin
   unset_dont_use [get_lib_cells $hold_cells]
@@ -65,7 +69,8 @@ proc eco_round {round} {
   check_placement -verbose
 
   # ROUTES OF CHANGED NETS
-  # Every net on a new, resized or moved cell loses its wires and is routed again.
+  # Every net on a new, resized or moved cell loses its wires and is routed again, a clock net too where a
+  # delay cell now stands on one of its pins.
   set changed_nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -75,7 +80,7 @@ proc eco_round {round} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set changed_nets [$net getName] $net
       }
     }
@@ -94,6 +99,103 @@ proc eco_round {round} {
   route_with_repair $results/eco_drc.rpt $results/eco_summary.rpt $route_repair_rounds
 }
 
+# LAST ENDS BY CLOCK SKEW
+# The rounds' repair works on data paths only. Where it leaves a register whose data arrives a few ps late
+# (r22: eg_ready into u_egress.out_entry[67], -3.6 ps at sign-off, after four rounds), while the paths that
+# leave that register have room, a delay cell on the register's own clock pin moves its capture edge later.
+# Hold into the register shrinks by as much: the round's hold repair mends that, which costs setup only on
+# an input with little of it, so every such input must keep eco_skew_hold_room. A cell that leaves the
+# outgoing paths under eco_skew_out_room, or does not lift the end, is taken out again.
+
+# The delay cell in front of a clock pin comes out again: the pin goes back to the cell's input net, and
+# the cell and its output net are deleted.
+proc take_out_clock_buffer {clock_pin} {
+  set block [ord::get_db_block]
+  set drivers [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    error "[get_full_name $clock_pin] has [llength $drivers] drivers"
+  }
+  set inst [$block findInst [get_full_name [[lindex $drivers 0] instance]]]
+  if {$inst eq "NULL" || ![string match skew_* [$inst getName]]} {
+    error "no delay cell in front of [get_full_name $clock_pin]"
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# From the second round on, a register whose data still arrives within eco_skew_threshold of its edge gets
+# a delay cell on its clock pin, where its outgoing paths keep eco_skew_out_room, and every input with
+# little setup keeps eco_skew_hold_room of hold for the repair that follows. The new cell's nets have no
+# extracted wires until the round ends, so the session reads them optimistically; hence the room.
+set eco_skew_threshold 3              ;# ps; on these ends the flow read within 0.2 ps of sign-off (r22)
+set eco_skew_cell BUFx2_ASAP7_75t_L
+set eco_skew_out_room 25              ;# ps
+set eco_skew_hold_room 35             ;# ps; the delay cell moved ends by 17 to 41 ps on r22
+
+proc skew_last_ends {round} {
+  global results eco_skew_threshold eco_skew_cell eco_skew_out_room eco_skew_hold_room
+  set report [open $results/eco_skew.rpt a]
+  set inserted 0
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack >= $eco_skew_threshold || [get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    set clock_pins {}
+    set out_room 1e9
+    set hold_room 1e9
+    foreach other [get_pins -of_objects $inst] {
+      if {[sta::is_clock $other]} {
+        lappend clock_pins $other
+      } elseif {[get_property $other direction] eq "output"} {
+        set out_room [expr {min($out_room, [get_property $other slack_max])}]
+      } elseif {[get_property $other slack_max] < 100 && [get_property $other slack_min] ne "INF"} {
+        set hold_room [expr {min($hold_room, [get_property $other slack_min])}]
+      }
+    }
+    if {[llength $clock_pins] != 1} {
+      puts $report [format "round %d %s: %d clock pins, left" $round $name [llength $clock_pins]]
+      continue
+    }
+    if {$hold_room < $eco_skew_hold_room} {
+      puts $report [format "round %d %s: setup %.2f ps, hold room %.2f ps, left" $round $name $slack $hold_room]
+      continue
+    }
+    set clock_pin [lindex $clock_pins 0]
+    set buffer skew_[get_name $inst]
+    regsub -all {[^A-Za-z0-9_]} $buffer _ buffer
+    set buffer ${buffer}_$round
+    insert_buffer -load_pins [list $clock_pin] -buffer_cell $eco_skew_cell -buffer_name $buffer -net_name ${buffer}_net
+    set new_slack [get_property $pin slack_max]
+    set new_out 1e9
+    foreach other [get_pins -of_objects $inst -filter "direction == output"] {
+      set new_out [expr {min($new_out, [get_property $other slack_max])}]
+    }
+    if {$new_slack <= $slack || $new_out < $eco_skew_out_room} {
+      take_out_clock_buffer $clock_pin
+      puts $report [format "round %d %s: setup %.2f ps, with a delay cell %.2f ps and out %.2f ps, taken out" \
+        $round $name $slack $new_slack $new_out]
+      continue
+    }
+    incr inserted
+    puts $report [format "round %d %s: setup %.2f to %.2f ps, out %.2f to %.2f ps, hold room %.2f ps" \
+      $round $name $slack $new_slack $out_room $new_out $hold_room]
+  }
+  puts $report "round $round: delay cells on clock pins $inserted"
+  close $report
+  return $inserted
+}
+
 # ROUNDS
 # Each round's new buffers are placed and routed only at its end, and the router's clean-up moves some of
 # the nets around them, so a round can leave misses that its repair did not see: in r20 eight pins over
@@ -108,9 +210,11 @@ proc worst_slack {side} {
 }
 
 set eco_rounds 4
-file delete $results/eco_summary.rpt
+file delete $results/eco_summary.rpt $results/eco_skew.rpt
+set setup -1
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  eco_round $round
+  # From the second round on, a round that starts with setup misses clocks the last ends later first.
+  eco_round $round [expr {$round > 1 && $setup < 0}]
   extract_routed eco_round$round
   read_modes
   set setup [worst_slack max]
