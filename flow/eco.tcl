@@ -19,6 +19,29 @@ with_output_to_variable before [list report_worst_slack -max -digits 2]
 with_output_to_variable before_hold [list report_worst_slack -min -digits 2]
 puts "before the repair: $before, $before_hold"
 
+# PORT NETS IN THE ROUNDS
+# In r24 the first round's slew repair split the port nets of 15 outputs with BUFx2 cells up to 47 um from
+# their drivers and made the drivers smaller; with the port cells held, setup repair could then not win back
+# the 46 ps it had cost (dn_out1_beat[226] from -17.9 to -64 ps). In the rounds, slew and setup repair
+# therefore leave every port net as it is, while setup repair may resize the cells at the ports. Hold repair
+# holds those cells too, so that none becomes a delay cell.
+proc with_port_nets_held {body} {
+  set nets {}
+  foreach object [port_objects] {
+    if {[string match *dbNet $object]} {
+      $object setDoNotTouch 1
+      lappend nets $object
+    }
+  }
+  if {![llength $nets]} {
+    error "no port net to hold"
+  }
+  uplevel 1 $body
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+
 # Cells as routed: master and place of each.
 proc cell_states {} {
   set states {}
@@ -41,14 +64,18 @@ proc eco_round {round {skew 0}} {
   if {$skew} {
     skew_last_ends $round
   }
-  repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  repair_timing_keeping_ports -setup -skip_buffer_removal -setup_margin $eco_setup_margin
+  with_port_nets_held {
+    repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    repair_timing -setup -skip_buffer_removal -setup_margin $eco_setup_margin
+  }
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing_keeping_ports -hold -hold_margin $eco_hold_margin -skip_buffer_removal
   set_dont_use [get_lib_cells $hold_cells]
   # Setup and hold repair load nets and string buffers on them, which left six pins over the slew limit in
   # r15, so slew and load are repaired once more at the end.
-  repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  with_port_nets_held {
+    repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  }
   restore_port_buffers
 
   # LEGALIZATION
