@@ -42,6 +42,43 @@ proc with_port_nets_held {body} {
   }
 }
 
+# A held output port net can still break the slew limit where its driver stands far from the pin (r24:
+# eg_beat[126], a BUFx2 117 um away, 433 ps against 320). Such a driver is made stronger, step by step in
+# its own family and threshold voltage, until the pin is within the slew margin or the family ends.
+set port_driver_steps {
+  BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f}
+  INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+}
+set port_slew_limit 320.0             ;# ps, set_max_transition on every output in both modes' constraints
+proc size_port_drivers {} {
+  global eco_slew_margin port_driver_steps port_slew_limit
+  set target [expr {(1.0 - $eco_slew_margin / 100.0) * $port_slew_limit}]
+  set sized 0
+  foreach port [all_outputs] {
+    set drivers [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set inst [[lindex $drivers 0] instance]
+    while {[get_property $port slew_max] > $target} {
+      set cell [get_property $inst ref_name]
+      if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_\w+)$} $cell -> family size suffix]} {
+        puts "the driver [get_full_name $inst] of [get_full_name $port] is a $cell, left as it is"
+        break
+      }
+      set steps [dict get $port_driver_steps $family]
+      set next [expr {[lsearch -exact $steps $size] + 1}]
+      if {$next == 0 || $next >= [llength $steps]} {
+        break
+      }
+      replace_cell $inst $family[lindex $steps $next]$suffix
+      incr sized
+    }
+  }
+  puts "port drivers made stronger: $sized steps"
+  return $sized
+}
+
 # Cells as routed: master and place of each.
 proc cell_states {} {
   set states {}
@@ -76,6 +113,7 @@ proc eco_round {round {skew 0}} {
   with_port_nets_held {
     repair_design_all_modes -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   }
+  size_port_drivers
   restore_port_buffers
 
   # LEGALIZATION
