@@ -201,6 +201,10 @@ proc take_out_clock_buffer {clock_pin} {
 # little setup keeps eco_skew_hold_room of hold for the repair that follows. The new cell's nets have no
 # extracted wires until the round ends, so the session reads them optimistically; hence the room.
 set eco_skew_threshold 3              ;# ps; on these ends the flow read within 0.2 ps of sign-off (r22)
+# Only a round that follows one within eco_skew_window of meeting setup moves clock edges: in r24 the top's
+# second round, after one at -78 ps, put delay cells on 521 clock pins, whose hold repair and routing then
+# cost more than they gained (-9 ps, then -62 ps).
+set eco_skew_window 10                ;# ps
 set eco_skew_cell BUFx2_ASAP7_75t_L
 set eco_skew_out_room 25              ;# ps
 set eco_skew_hold_room 35             ;# ps; the delay cell moved ends by 17 to 41 ps on r22
@@ -274,12 +278,15 @@ proc worst_slack {side} {
   return $slack
 }
 
-set eco_rounds 4
+# Six rounds: at the top the worst end still moved by 15 to 60 ps from round to round in the fourth (r23a,
+# r24), and the clock edges move only near the end.
+set eco_rounds 6
 file delete $results/eco_summary.rpt $results/eco_skew.rpt
-set setup -1
+set setup -1e9
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  # From the second round on, a round that starts with setup misses clocks the last ends later first.
-  eco_round $round [expr {$round > 1 && $setup < 0}]
+  # From the second round on, a round that starts within eco_skew_window of meeting setup clocks the last
+  # ends later first.
+  eco_round $round [expr {$round > 1 && $setup < 0 && $setup >= -$eco_skew_window}]
   extract_routed eco_round$round
   read_modes
   set setup [worst_slack max]
