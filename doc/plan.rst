@@ -288,7 +288,7 @@ Clock tree
 - Skew is at most 60 ps inside a partition and 120 ps across the block. The four channels are one hardened block, so the top must bring their clock pins within 120 - 60 = 60 ps of each other.
 - Scheduled offsets are outside these limits. Each one stands in the skew schedule with its reason and its measured arrival, and must land within 20 ps of plan after routing.
 - Port budgets count from each clock's mean register arrival, so the registers behind every interface are held within 15 ps of that mean at the slow corner. The tree script finds them by fan-out and fan-in from the ports, delays an early one on its own clock pin and stops on a late one. The trees of r20 and r21 held them within 10 ps without help.
-- In ``shift`` the scan clock enters both clock pins of a channel, but the top brings them from two trees. Flat timing of r21 put each channel's ring registers from 4 ps before to 47 ps after its core registers (slow and fast corners, four channels). The channel's shift constraints close every path between its trees for ``clk_ring`` from 20 ps before to 60 ps after ``clk_core``, and the top must keep its channel pins inside that window, which flat hold in ``shift`` checks.
+- In ``shift`` the scan clock enters both clock pins of a channel, but the top brings them from two trees. Flat timing of r21 put each channel's ring registers from 4 ps before to 47 ps after its core registers (slow and fast corners, four channels). The layout flow closes every path between the channel's trees for ``clk_ring`` from 20 ps before to 60 ps after ``clk_core`` (``constraints/crd_channel.shift_window.sdc``, read after the shift constraints in every stage that times both modes), and the top must keep its channel pins inside that window, which flat hold in ``shift`` checks. Sign-off's shift constraints take the two pins in phase: its constraint check takes a source latency on a clock only, never on a port, and a second scan clock for the ring pin has no limit of its own in the specification.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -308,6 +308,8 @@ hold, routed repair          8 ps       5 ps        1 ps of spread, and inside t
 hold, tree stage             15 ps      10 ps       kept from r18 to r21; what routing takes below
                                                     the routed margins is repaired there
 ===========================  =========  ==========  ==============================================
+
+From its second round the routed repair may move a register's capture edge where data repair has stalled: a register whose data arrives within 3 ps of its edge takes a BUFx2 on its own clock pin, if its outgoing paths keep 25 ps and every input with under 100 ps of setup keeps 35 ps of hold; otherwise the cell is taken out again (``flow/eco.tcl``, LAST ENDS BY CLOCK SKEW). On r22 the repair had stalled at -3.6 ps on registers behind ``eg_ready`` whose outgoing paths had 40 to 180 ps to spare. Each such register is a useful-skew offset of one cell, which the clock tree check counts in the partition's skew.
 
 Budgets
 -------

@@ -29,3 +29,8 @@ r22b,crd_channel,resynthesized with a 320 ps core reset budget,global route stop
 r22,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in four rounds at a 15 ps setup margin, sign-off slack and electrical",-3.6,,10.0,9245 tracks (0 short edges),0,20158
 r23a,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in four rounds at a 5 ps setup margin, whole sign-off",-1.1,-1.1,6.2,429 tracks (19 short edges),0,112323
 r23b,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in four rounds at a 15 ps setup margin (layout tool's reading)",-6.1,,6.1,429 tracks (19 short edges),0,
+r24a,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in four rounds with the clock skew step; slew repair split port nets (layout tool's reading)",-50.9,,11.3,not read,0,
+r24b,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in four rounds with port nets held; 3 output pins over the slew limit (layout tool's reading)",0.1,,11.2,not read,0,
+r24,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in one round with port nets held and output drivers sized, whole sign-off (SIGNOFF PASS)",2.5,0.0,11.3,not read,0,20098
+r24a-top,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in four rounds, 521 clock pins delayed in round 2 (layout tool's reading)",-21.9,,4.4,not read,0,
+r24-top,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in six rounds (layout tool's reading; sign-off whole run in its record)",-10.2,,5.2,not read,0,

@@ -1,6 +1,47 @@
 Sign-off report excerpts
 ========================
 
+Channel, layout r24, whole run with ``--record`` at commit ``4a43a53`` (layouts built at ``4a43a53``;
+``signoff run signoff/crd_channel.toml -j 4 --record``), 2026-12-25, 93 minutes. Lines are cut at 200 characters
+and notes are left out::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 50 s
+    PASS  design       14 of 14 items passed, 57 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  macros       7 of 7 items passed, 74 s
+    PASS  crossings    8 of 8 items passed, 193 s
+    PASS  lvs          7 of 7 items passed, 340 s
+    PASS  rtl          7 of 7 items passed, 1280 s
+    PASS  equiv        6 of 6 items passed, 1337 s
+    PASS  bench        16 of 16 items passed, 1350 s
+    PASS  parasitics   3 of 3 items passed, 1578 s
+    PASS  electrical   13 of 13 items passed, 1579 s
+    PASS  slack        36 of 36 items passed, 1583 s
+    PASS  corners      11 of 11 items passed, 1583 s
+    PASS  power        4 of 4 items passed, 1600 s
+    PASS  coverage     3 of 3 items passed, 1607 s
+    PASS  ir           2 of 2 items passed, 1887 s
+    PASS  routing      5 of 5 items passed, 2856 s
+    PASS  drc          3 of 3 items passed, 3245 s
+    PASS  gatesim      24 of 24 items passed, 3283 s
+    PASS  mutants      2 of 2 items passed, 3768 s
+    PASS  exceptions   3 of 3 items passed, 5561 s
+    PASS  clocks       13 of 13 items passed, 5562 s
+    PASS  constrained  19 of 19 items passed, 5563 s
+    PASS  sdc          21 of 21 items passed, 5567 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17447 wire_length_um=1.0216e+06 power_mw=93.831 period_ns=0.952 setup_slac
+    SIGNOFF PASS crd_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 Channel, layout r22, ``signoff run signoff/crd_channel.toml --only placement,size,structure,crossings,equiv,lvs,drc,power,ir,antenna -j 8``
 at commit ``00ef9f7``, 2026-12-25::
 
