@@ -242,6 +242,8 @@ top            6 mW of SRAMs, 11,128 um2 of cells at 2.8 mW/1,000 um2      37
 block          4 x 66 + 37, about 0.48 A per rail                          301
 =============  ==========================================================  =====
 
+Measured by sign-off from the sustained workload on layout r24: 93.8 mW per channel and 440.6 mW for the block, 0.63 A per rail, against the 66 mW and 301 mW estimated here; the drop was 0.114% on VDD and 0.109% on VSS inside a channel and 0.61% and 0.87% at the top.
+
 The 1.1 fJ is the flop's own clock energy in the kit's tables (about 0.5 fJ a cycle) plus 1.5 fF of clock pin, wire and tree buffer per flop at 0.63 V (0.6 fJ). The 0.9 fJ is about 1 fF of pin and wire per output (0.4 fJ) plus 0.5 fJ of internal energy. The top's cells are taken at the channel's cell power density, (25 + 14) mW over 14,085 um2, or 2.8 mW per 1,000 um2. Counted like the channel instead, the top's own 20,422 registers and 76,527 cells (run r09) give 40 mW, about 1% more for the block. Over a channel the estimate gives 66 mW / 0.0238 mm2 = 2.8 W/mm2, or 4.4 uA/um2, and we size the whole grid for it.
 
 Each rail gets a feed point every 30 um in both directions on its M9 straps. The top's M8 and M9 straps are 2.0 um wide, the widest that the kit allows, one per rail every 10 um, and its M7 straps of 0.544 um, one per rail every 5 um, land on the channels' M6 straps. Both levels have M5 straps of 0.12 um every 1.08 um and M6 straps of 0.288 um every 2.16 um. Every third M8 and M9 strap of a rail lies on a bump row or column, so one crossing in nine is a feed, and the two M8 straps between two feed rows pass their current to the fed M9 straps, a third of the way along their 30 um segments. We put all of it on the fed M9 strap, which is pessimistic. A strap segment fed at both ends drops I R / 8 when loaded evenly, and I R / 3 under two loads I at its thirds.

@@ -41,13 +41,13 @@ Channel, routed repair
 
 Three repairs of the same routed channel, all at eight threads (layout tool's reading):
 
-=======  =========  ==============================================  =========================  ============
-Run      Commit     Repair                                          Rounds, setup (ps)         Slew misses
-=======  =========  ==============================================  =========================  ============
-r24a     deefb96    as r22, with the clock skew step                -51.0, -50.9, -50.9, -50.9  0
-r24b     99532e7    port nets held in slew and setup repair         +0.17, -0.48, +0.18, +0.12  3
-r24      124753a    and output port drivers made stronger           +0.23 (met in round 1)      0
-=======  =========  ==============================================  =========================  ============
+====  =======  =======================================  ==========================  ===========
+Run   Commit   Repair                                   Rounds, setup (ps)          Slew misses
+====  =======  =======================================  ==========================  ===========
+r24a  deefb96  as r22, with the clock skew step         -51.0, -50.9, -50.9, -50.9  0
+r24b  99532e7  port nets held in slew and setup repair  +0.17, -0.48, +0.18, +0.12  3
+r24   124753a  and output port drivers made stronger    +0.23 (met in round 1)      0
+====  =======  =======================================  ==========================  ===========
 
 r24a: the first round's slew repair, with its 10% margin, found 15 violations and split output port nets with
 BUFx2 cells far from their drivers, and shrank the drivers. ``dn_out1_beat[226]``: its driver ``output3367``, a
@@ -137,3 +137,23 @@ Flat timing (``make signoff-flat-timing``, ``r24 at 4a43a53``): func setup -8.78
 
 The top's setup miss stays in ``signoff/pending``. Its repair does not converge: from round to round the worst end
 moves by 3 to 60 ps as each round's new cells are placed and their nets routed again.
+
+Top, whole sign-off
+-------------------
+
+``signoff run signoff/jamun_crd.toml -j 8 --record`` at ``59f2759`` on the layouts built at ``4a43a53``,
+72 minutes: ``SIGNOFF OPEN jamun_crd (not signed off): 28 passed; open: slack``. Setup misses at SS by 9.4 ps on
+12 of 49,889 endpoints, 26.4 ps in all: ``u_merge1.g_skid.u_skid.entry[957]`` and ``[422]`` from ``u_channel1``
+(-9.4 and -9.0 ps), and ten of ``u_request_gen.u_inflight.destination[*][217]`` within 1.7 ps. Hold +4.7 ps at
+FF. ``levels`` passed, since the channel's whole run passed on the same GDS; the top counted the channels' power
+again: 440.6 mW, drop 0.61% on VDD and 0.87% on VSS. The goals passed (67.23 GB/s, 14 cycles on the final netlist
+in ``gatesim``), as did DRC, LVS, ``mutants``, ``crossings`` and the constraint audit.
+
+Hand-off check (``make handoff-check`` on r24) failed, as on r22 and r23a, on shift setup at SS, where the
+hand-off's flat reading and sign-off's reading through the channel's view differ by 12.0 ps on a path with 4.4 ns
+of slack (tolerance 10 ps). Functional setup at SS read -1.6 ps in the hand-off (the request generator's
+cluster) against sign-off's -9.4 ps (+7.8 ps, inside the tolerance), and hold at FF 5.3 against 4.8 ps.
+
+The top's ``clk_ring`` tree reached each channel's ring registers 25 to 54 ps after its core registers (means at SS in
+the functional flat sessions; r23a: -17 to +2 ps), and in shift both trees take the scan clock. That is inside the window of -20 to +60 ps that the channel's layout closes, and flat
+hold in ``shift`` passed (+5.3 ps at FF), but with less room than before.

@@ -33,4 +33,4 @@ r24a,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in four rounds with the 
 r24b,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in four rounds with port nets held; 3 output pins over the slew limit (layout tool's reading)",0.1,,11.2,not read,0,
 r24,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in one round with port nets held and output drivers sized, whole sign-off (SIGNOFF PASS)",2.5,0.0,11.3,not read,0,20098
 r24a-top,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in four rounds, 521 clock pins delayed in round 2 (layout tool's reading)",-21.9,,4.4,not read,0,
-r24-top,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in six rounds (layout tool's reading; sign-off whole run in its record)",-10.2,,5.2,not read,0,
+r24-top,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in six rounds, whole sign-off (SIGNOFF OPEN, slack)",-9.4,-26.4,4.7,not read,0,14673

@@ -1,6 +1,47 @@
 Sign-off report excerpts
 ========================
 
+Top, layout r24, whole run with ``--record`` at commit ``59f2759`` (layouts built at ``4a43a53``;
+``signoff run signoff/jamun_crd.toml -j 8 --record``), 2026-12-26, 72 minutes. Lines are cut at 200 characters
+and notes are left out; the slack miss is the pending row::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  design       14 of 14 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  grid         7 of 7 items passed, 86 s
+    PASS  bench        16 of 16 items passed, 225 s
+    PASS  crossings    10 of 10 items passed, 226 s
+    PASS  gatesim      24 of 24 items passed, 644 s
+    PASS  macros       15 of 15 items passed, 679 s
+    PASS  parasitics   3 of 3 items passed, 731 s
+    PASS  electrical   13 of 13 items passed, 734 s
+            fail setup/func/SS: -0.00935 ns (at least 0), u_channel1/eg_valid to u_merge1.g_skid.u_skid.entry[957]$_DFFE_PP_/D; 12 of 49889 endpoints miss, by 0.02636 ns in all [open: setup at SS misses o
+    PASS  power        4 of 4 items passed, 739 s
+    PASS  corners      11 of 11 items passed, 741 s
+    PASS  equiv        6 of 6 items passed, 764 s
+    PASS  coverage     3 of 3 items passed, 764 s
+    PASS  rtl          7 of 7 items passed, 973 s
+    PASS  ir           2 of 2 items passed, 1123 s
+    PASS  lvs          7 of 7 items passed, 1392 s
+    PASS  mutants      2 of 2 items passed, 3229 s
+    PASS  drc          3 of 3 items passed, 3578 s
+    PASS  exceptions   3 of 3 items passed, 4316 s
+    PASS  clocks       13 of 13 items passed, 4317 s
+    PASS  constrained  19 of 19 items passed, 4317 s
+    PASS  sdc          21 of 21 items passed, 4320 s
+    PASS  routing      5 of 5 items passed, 4707 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=77022 die_area_um2=1.2613e+05 core_area_um2=1.2535e+05 cell_area_um2=14673 wire_length_um=9.8579e+05 power_mw=440.63 period_ns=0.952 
+    SIGNOFF OPEN jamun_crd (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
 Channel, layout r24, whole run with ``--record`` at commit ``4a43a53`` (layouts built at ``4a43a53``;
 ``signoff run signoff/crd_channel.toml -j 4 --record``), 2026-12-25, 93 minutes. Lines are cut at 200 characters
 and notes are left out::
