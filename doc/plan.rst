@@ -311,7 +311,7 @@ hold, tree stage             15 ps      10 ps       kept from r18 to r21; what r
                                                     the routed margins is repaired there
 ===========================  =========  ==========  ==============================================
 
-From its second round the routed repair may move a register's capture edge where data repair has stalled: a register whose data arrives within 3 ps of its edge takes a BUFx2 on its own clock pin, if its outgoing paths keep 25 ps and every input with under 100 ps of setup keeps 35 ps of hold; otherwise the cell is taken out again (``flow/eco.tcl``, LAST ENDS BY CLOCK SKEW). On r22 the repair had stalled at -3.6 ps on registers behind ``eg_ready`` whose outgoing paths had 40 to 180 ps to spare. Each such register is a useful-skew offset of one cell, which the clock tree check counts in the partition's skew.
+From its second round, and only after a round that came within 10 ps of meeting setup, the routed repair may move a register's capture edge where data repair has stalled: a register whose data arrives within 3 ps of its edge takes a BUFx2 on its own clock pin, if its outgoing paths keep 25 ps and every input with under 100 ps of setup keeps 35 ps of hold; otherwise the cell is taken out again (``flow/eco.tcl``, LAST ENDS BY CLOCK SKEW). On r22 the repair had stalled at -3.6 ps on registers behind ``eg_ready`` whose outgoing paths had 40 to 180 ps to spare. Each such register is a useful-skew offset of one cell, which the clock tree check counts in the partition's skew. On r24 the step never ran: the channel met in its first round, and the top came within 10 ps only in its sixth and last (``runs/r24_port_nets.rst``). The routed repair also holds every port net through slew and setup repair, lets setup repair resize the cells at the ports, and makes an output's driver stronger where its held net breaks the slew limit (r24).
 
 Budgets
 -------
