@@ -11,17 +11,28 @@ FLAT_SLACK := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_DIR)/
 
 # SIGN-OFF
 # The sign-off command at each level in turn, channel first, and then the own checks. Only SIGNOFF PASS
-# signs a level off; make -k keeps going past a level that fails, so every report is written.
+# signs a level off. The top's run reads the channel's report, so it waits for it; under make -j2 the top's
+# layout is built while the channel's sign-off runs. Each step goes on past a level that fails, so every
+# report is written, and make signoff fails if any step failed. SIGNOFF_FLAGS passes options to both runs,
+# for a release run --release --record.
 SIGNOFF_RUN_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_OWN := signoff-own check-scan-channel check-scan-top check-four-state \
+  check-equivalence-channel check-equivalence-top
 .PHONY: signoff signoff-channel signoff-top
 signoff:
-	$(MAKE) -k signoff-channel signoff-top signoff-own
+	@status=0; \
+	$(MAKE) -k signoff-channel route-top || status=1; \
+	$(MAKE) -k signoff-top || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
+	exit $$status
 
 signoff-channel: route-channel
-	signoff run signoff/crd_channel.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD_DIR)/signoff/crd_channel
+	signoff run signoff/crd_channel.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/crd_channel
 
 signoff-top: route-top
-	signoff run signoff/jamun_crd.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD_DIR)/signoff/jamun_crd
+	signoff run signoff/jamun_crd.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/jamun_crd
 
 .PHONY: signoff-own signoff-flat-timing signoff-clock-tree signoff-hold signoff-vt signoff-utilization signoff-clock-slew
 signoff-own: signoff-flat-timing signoff-clock-tree signoff-hold signoff-vt signoff-utilization signoff-clock-slew
