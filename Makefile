@@ -160,7 +160,7 @@ $(2)/routed.odb: $(2)/routed.hash
 	$$(call pnr_stage,$(1),$(2),route_detail)
 
 $(2)/eco.hash: $(2)/routed.odb $(3) FORCE
-	@$$(STAMP) $$@ $$< $(3) flow/eco.tcl flow/droute.tcl flow/extraction.tcl flow/parasitics.tcl flow/scenes.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(wildcard constraints/$(1).shift_window.sdc) --text "$$(PNR_VERSION)"
+	@$$(STAMP) $$@ $$< $(3) flow/eco.tcl flow/droute.tcl flow/extraction.tcl flow/parasitics.tcl tools/routed_repair.tcl flow/scenes.tcl $$(FLOW_COMMON) flow/$(1).cfg.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(wildcard constraints/$(1).shift_window.sdc) --text "$$(PNR_VERSION)"
 $(2)/eco.odb: $(2)/eco.hash
 	$$(call pnr_stage,$(1),$(2),eco)
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/eco.odb

@@ -29,17 +29,13 @@ proc with_port_nets_held {body} {
   set nets {}
   foreach object [port_objects] {
     if {[string match *dbNet $object]} {
-      $object setDoNotTouch 1
       lappend nets $object
     }
   }
   if {![llength $nets]} {
     error "no port net to hold"
   }
-  uplevel 1 $body
-  foreach net $nets {
-    $net setDoNotTouch 0
-  }
+  uplevel 1 [list with_objects_held $nets $body]
 }
 
 # A held output port net can still break the slew limit where its driver stands far from the pin (r24:
@@ -172,6 +168,81 @@ proc eco_round {round {skew 0}} {
 # an input with little of it, so every such input must keep eco_skew_hold_room. A cell that leaves the
 # outgoing paths under eco_skew_out_room, or does not lift the end, is taken out again.
 
+# From the second round on, a register whose data still arrives within eco_skew_threshold of its edge gets
+# a delay cell on its clock pin, where its outgoing paths keep eco_skew_out_room, and every input with
+# little setup keeps eco_skew_hold_room of hold for the repair that follows. The new cell's nets have no
+# extracted wires until the round ends, so the session reads them optimistically; hence the room.
+set eco_skew_threshold 3              ;# ps; on these ends the flow read within 0.2 ps of sign-off (r22)
+# Only a round that follows one within eco_skew_window of meeting setup moves clock edges: in r24 the top's
+# second round, after one at -78 ps, put delay cells on 521 clock pins, whose hold repair and routing then
+# cost more than they gained (-9 ps, then -62 ps).
+set eco_skew_window 10                ;# ps
+set eco_skew_cell BUFx2_ASAP7_75t_L
+set eco_skew_out_room 25              ;# ps
+set eco_skew_hold_room 35             ;# ps; the delay cell moved ends by 17 to 41 ps on r22
+
+# The least setup slack on the paths that leave a register's outputs.
+proc worst_output_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+
+proc skew_last_ends {round} {
+  global results eco_skew_threshold eco_skew_cell eco_skew_out_room eco_skew_hold_room
+  set report [open $results/eco_skew.rpt a]
+  set inserted 0
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack >= $eco_skew_threshold || [get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    set clock_pins {}
+    set out_room [worst_output_slack $inst]
+    set hold_room 1e9
+    foreach other [get_pins -of_objects $inst] {
+      if {[sta::is_clock $other]} {
+        lappend clock_pins $other
+      } elseif {[get_property $other direction] eq "output"} {
+        continue
+      } elseif {[get_property $other slack_max] < 100 && [get_property $other slack_min] ne "INF"} {
+        set hold_room [expr {min($hold_room, [get_property $other slack_min])}]
+      }
+    }
+    if {[llength $clock_pins] != 1} {
+      puts $report [format "round %d %s: %d clock pins, left" $round $name [llength $clock_pins]]
+      continue
+    }
+    if {$hold_room < $eco_skew_hold_room} {
+      puts $report [format "round %d %s: setup %.2f ps, hold room %.2f ps, left" $round $name $slack $hold_room]
+      continue
+    }
+    set clock_pin [lindex $clock_pins 0]
+    set buffer skew_[get_name $inst]
+    regsub -all {[^A-Za-z0-9_]} $buffer _ buffer
+    set buffer ${buffer}_$round
+    insert_buffer -load_pins [list $clock_pin] -buffer_cell $eco_skew_cell -buffer_name $buffer -net_name ${buffer}_net
+    set new_slack [get_property $pin slack_max]
+    set new_out [worst_output_slack $inst]
+    if {$new_slack <= $slack || $new_out < $eco_skew_out_room} {
+      take_out_clock_buffer $clock_pin
+      puts $report [format "round %d %s: setup %.2f ps, with a delay cell %.2f ps and out %.2f ps, taken out" \
+        $round $name $slack $new_slack $new_out]
+      continue
+    }
+    incr inserted
+    puts $report [format "round %d %s: setup %.2f to %.2f ps, out %.2f to %.2f ps, hold room %.2f ps" \
+      $round $name $slack $new_slack $out_room $new_out $hold_room]
+  }
+  puts $report "round $round: delay cells on clock pins $inserted"
+  close $report
+  return $inserted
+}
+
 # The delay cell in front of a clock pin comes out again: the pin goes back to the cell's input net, and
 # the cell and its output net are deleted.
 proc take_out_clock_buffer {clock_pin} {
@@ -196,80 +267,7 @@ proc take_out_clock_buffer {clock_pin} {
   odb::dbNet_destroy $output
 }
 
-# From the second round on, a register whose data still arrives within eco_skew_threshold of its edge gets
-# a delay cell on its clock pin, where its outgoing paths keep eco_skew_out_room, and every input with
-# little setup keeps eco_skew_hold_room of hold for the repair that follows. The new cell's nets have no
-# extracted wires until the round ends, so the session reads them optimistically; hence the room.
-set eco_skew_threshold 3              ;# ps; on these ends the flow read within 0.2 ps of sign-off (r22)
-# Only a round that follows one within eco_skew_window of meeting setup moves clock edges: in r24 the top's
-# second round, after one at -78 ps, put delay cells on 521 clock pins, whose hold repair and routing then
-# cost more than they gained (-9 ps, then -62 ps).
-set eco_skew_window 10                ;# ps
-set eco_skew_cell BUFx2_ASAP7_75t_L
-set eco_skew_out_room 25              ;# ps
-set eco_skew_hold_room 35             ;# ps; the delay cell moved ends by 17 to 41 ps on r22
-
-proc skew_last_ends {round} {
-  global results eco_skew_threshold eco_skew_cell eco_skew_out_room eco_skew_hold_room
-  set report [open $results/eco_skew.rpt a]
-  set inserted 0
-  foreach pin [all_registers -data_pins] {
-    set slack [get_property $pin slack_max]
-    if {$slack >= $eco_skew_threshold || [get_property [$pin instance] is_macro]} {
-      continue
-    }
-    set inst [$pin instance]
-    set name [get_full_name $inst]
-    set clock_pins {}
-    set out_room 1e9
-    set hold_room 1e9
-    foreach other [get_pins -of_objects $inst] {
-      if {[sta::is_clock $other]} {
-        lappend clock_pins $other
-      } elseif {[get_property $other direction] eq "output"} {
-        set out_room [expr {min($out_room, [get_property $other slack_max])}]
-      } elseif {[get_property $other slack_max] < 100 && [get_property $other slack_min] ne "INF"} {
-        set hold_room [expr {min($hold_room, [get_property $other slack_min])}]
-      }
-    }
-    if {[llength $clock_pins] != 1} {
-      puts $report [format "round %d %s: %d clock pins, left" $round $name [llength $clock_pins]]
-      continue
-    }
-    if {$hold_room < $eco_skew_hold_room} {
-      puts $report [format "round %d %s: setup %.2f ps, hold room %.2f ps, left" $round $name $slack $hold_room]
-      continue
-    }
-    set clock_pin [lindex $clock_pins 0]
-    set buffer skew_[get_name $inst]
-    regsub -all {[^A-Za-z0-9_]} $buffer _ buffer
-    set buffer ${buffer}_$round
-    insert_buffer -load_pins [list $clock_pin] -buffer_cell $eco_skew_cell -buffer_name $buffer -net_name ${buffer}_net
-    set new_slack [get_property $pin slack_max]
-    set new_out 1e9
-    foreach other [get_pins -of_objects $inst -filter "direction == output"] {
-      set new_out [expr {min($new_out, [get_property $other slack_max])}]
-    }
-    if {$new_slack <= $slack || $new_out < $eco_skew_out_room} {
-      take_out_clock_buffer $clock_pin
-      puts $report [format "round %d %s: setup %.2f ps, with a delay cell %.2f ps and out %.2f ps, taken out" \
-        $round $name $slack $new_slack $new_out]
-      continue
-    }
-    incr inserted
-    puts $report [format "round %d %s: setup %.2f to %.2f ps, out %.2f to %.2f ps, hold room %.2f ps" \
-      $round $name $slack $new_slack $out_room $new_out $hold_room]
-  }
-  puts $report "round $round: delay cells on clock pins $inserted"
-  close $report
-  return $inserted
-}
-
-# ROUNDS
-# Each round's new buffers are placed and routed only at its end, and the router's clean-up moves some of
-# the nets around them, so a round can leave misses that its repair did not see: in r20 eight pins over
-# the slew limit, in r22 a reset net that round 2 detoured, which took the worst path from -14 to -37 ps.
-# Rounds go on, each on the extraction of the last, until setup and hold meet, at most eco_rounds of them.
+# The worst slack of one side, as the session reads it.
 proc worst_slack {side} {
   with_output_to_variable text [list report_worst_slack -$side -digits 2]
   if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
@@ -278,27 +276,60 @@ proc worst_slack {side} {
   return $slack
 }
 
-# Six rounds: at the top the worst end still moved by 15 to 60 ps from round to round in the fourth (r23a,
-# r24), and the clock edges move only near the end.
-set eco_rounds 6
-file delete $results/eco_summary.rpt $results/eco_skew.rpt
-set setup -1e9
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  # From the second round on, a round that starts within eco_skew_window of meeting setup clocks the last
-  # ends later first.
-  eco_round $round [expr {$round > 1 && $setup < 0 && $setup >= -$eco_skew_window}]
-  extract_routed eco_round$round
-  read_modes
+# The round's figures on the session's extraction, into the log and the summary file.
+proc record_round {name} {
+  global results
   set setup [worst_slack max]
   set hold [worst_slack min]
   with_output_to_variable slew_report [list report_check_types -max_slew -violators]
   set slews [regexp -all {VIOLATED} $slew_report]
-  puts "after round $round: setup $setup ps, hold $hold ps, $slews slew violations"
+  puts "after $name: setup $setup ps, hold $hold ps, $slews slew violations"
   set summary [open $results/eco_summary.rpt a]
-  puts $summary "after round $round: setup $setup ps, hold $hold ps, slew violations $slews"
+  puts $summary "after $name: setup $setup ps, hold $hold ps, slew violations $slews"
   close $summary
-  if {$setup >= 0 && $hold >= 0 && $slews == 0} {
-    break
+  return [list $setup $hold $slews]
+}
+
+file delete $results/eco_summary.rpt $results/eco_skew.rpt
+if {[info exists routed_repair_hook]} {
+  # THE LAYOUT TOOL'S ROUTED REPAIR
+  # A level whose configuration names a hook has its routed layout repaired by the layout tool's own
+  # command (tools/routed_repair.tcl), which routes and extracts each round itself and takes back a round
+  # that lost. The port cells and nets are held, as in every other repair, and the hold cells are freed.
+  source $routed_repair_hook
+  unset_dont_use [get_lib_cells $hold_cells]
+  with_objects_held [port_objects] {
+    routed_repair $eco_setup_margin $eco_hold_margin $eco_slew_margin
+  }
+  set_dont_use [get_lib_cells $hold_cells]
+  routed_violations $results/eco_drc.rpt
+  lassign [faulty_nets $results/eco_drc.rpt] violations nets
+  set summary [open $results/eco_summary.rpt a]
+  puts $summary "router_violations $violations"
+  close $summary
+  extract_routed eco_repaired
+  read_modes
+  record_round "the routed repair"
+} else {
+  # ROUNDS
+  # Each round's new buffers are placed and routed only at its end, and the router's clean-up moves some
+  # of the nets around them, so a round can leave misses that its repair did not see: in r20 eight pins
+  # over the slew limit, in r22 a reset net that round 2 detoured, which took the worst path from -14 to
+  # -37 ps. Rounds go on, each on the extraction of the last, until setup and hold meet, at most eco_rounds
+  # of them. Six rounds: at the top the worst end still moved by 15 to 60 ps from round to round in the
+  # fourth (r23a, r24), and the clock edges move only near the end.
+  set eco_rounds 6
+  set setup -1e9
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    # From the second round on, a round that starts within eco_skew_window of meeting setup clocks the
+    # last ends later first.
+    eco_round $round [expr {$round > 1 && $setup < 0 && $setup >= -$eco_skew_window}]
+    extract_routed eco_round$round
+    read_modes
+    lassign [record_round "round $round"] setup hold slews
+    if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+      break
+    }
   }
 }
 

@@ -69,7 +69,11 @@ set route_repair_rounds 3             ;# of ripping up and routing again the net
 
 # ECO
 # The routed layout is repaired once more on its own extracted wires, for the few ends that routing
-# took below these margins.
-set eco_setup_margin 5                ;# ps
-set eco_hold_margin 5                 ;# ps
+# took below these margins. At the top the layout tool's own routed repair does it (flow/eco.tcl): its
+# extraction reads 7 to 9% more capacitance than sign-off's, so its setup figure is already on the safe
+# side (+6.6 ps against +15.2 ps on sign-off's extractor in r25) and 3 ps of margin serve, while hold
+# reads about as sign-off does and keeps 6 ps.
+set routed_repair_hook tools/routed_repair.tcl
+set eco_setup_margin 3                ;# ps
+set eco_hold_margin 6                 ;# ps
 set eco_slew_margin 10                ;# percent of each slew and load limit

@@ -61,17 +61,23 @@ proc port_objects {} {
   return $objects
 }
 
-# Setup and hold repair with the port cells and nets held. Held for the whole flow, slew repair could not
-# buffer the long nets behind the port buffers either.
-proc repair_timing_keeping_ports {args} {
-  set objects [port_objects]
+# Runs a script in the caller's frame with the given cells and nets held from every change, and lets them
+# go again afterwards, also when the script fails.
+proc with_objects_held {objects body} {
   foreach object $objects {
     $object setDoNotTouch 1
   }
-  repair_timing {*}$args
+  set code [catch {uplevel 1 $body} result options]
   foreach object $objects {
     $object setDoNotTouch 0
   }
+  return -options $options $result
+}
+
+# Setup and hold repair with the port cells and nets held. Held for the whole flow, slew repair could not
+# buffer the long nets behind the port buffers either.
+proc repair_timing_keeping_ports {args} {
+  with_objects_held [port_objects] [list repair_timing {*}$args]
 }
 
 # PORT BUFFERS, RESTORED
