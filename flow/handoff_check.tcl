@@ -46,16 +46,18 @@ link_design $level
 read_sdc $handoff/$level/$level.$mode.sdc
 
 # PARASITICS
-# Each level's own file, and every copy of a block gets the block's file under its instance. Reduced as they
-# are read, which gave the same slack on the channel alone in 20% less memory.
-read_spef -reduce $handoff/$level/$level.$corner_name.spef
+# Each level's own file, and every copy of a block gets the block's file under its instance, read in full.
+# Reduced as they were read (read_spef -reduce), the wires across the top read faster than sign-off reads
+# them: on r24 functional setup at SS came out 6.3 ps better (-1.6 against -7.9 ps in full) and shift setup
+# 10.0 ps better, which failed the comparison. Read in full they took 9.5 GB instead of 6.5.
+read_spef $handoff/$level/$level.$corner_name.spef
 foreach block $blocks {
   set copies [get_cells -filter "ref_name == $block" *]
   if {![llength $copies]} {
     error "no instance of $block in $level"
   }
   foreach copy $copies {
-    read_spef -reduce -path [get_full_name $copy] $handoff/$block/$block.$corner_name.spef
+    read_spef -path [get_full_name $copy] $handoff/$block/$block.$corner_name.spef
   }
 }
 
