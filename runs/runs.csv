@@ -34,3 +34,4 @@ r24b,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in four rounds with port
 r24,crd_channel,RTL frozen (0b6a5a5),"routed, repaired in one round with port nets held and output drivers sized, whole sign-off (SIGNOFF PASS)",2.5,0.0,11.3,not read,0,20098
 r24a-top,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in four rounds, 521 clock pins delayed in round 2 (layout tool's reading)",-21.9,,4.4,not read,0,
 r24-top,jamun_crd,top RTL after freeze (4c873de),"routed, repaired in six rounds, whole sign-off (SIGNOFF OPEN, slack)",-9.4,-26.4,4.7,not read,0,14673
+r25t-top,jamun_crd,top RTL after freeze (4c873de),"r24 routed top repaired by the layout tool's routed repair in three rounds (scratch, bc58c06, sign-off's extractor)",15.2,,4.2,not read,0,
