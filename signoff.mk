@@ -13,8 +13,10 @@ FLAT_SLACK := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_DIR)/
 # The sign-off command at each level in turn, channel first, and then the own checks. Only SIGNOFF PASS
 # signs a level off. The top's run reads the channel's report, so it waits for it; under make -j2 the top's
 # layout is built while the channel's sign-off runs. Each step goes on past a level that fails, so every
-# report is written, and make signoff fails if any step failed. SIGNOFF_FLAGS passes options to both runs,
-# for a release run --release --record.
+# report is written, and make signoff fails if any step failed. SIGNOFF_FLAGS passes options to both runs:
+# --record writes their figures to runs/signoff.csv, and --release applies the release bars, which compare
+# the figures with the committed record. The two don't go together: a release run reads a record that a
+# run of its own wrote and that was committed first.
 SIGNOFF_RUN_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 8
 SIGNOFF_FLAGS ?=
