@@ -33,7 +33,7 @@ signoff:
 signoff-channel: route-channel
 	signoff run signoff/crd_channel.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/crd_channel
 
-signoff-top: route-top
+signoff-top: route-top views-channel
 	signoff run signoff/jamun_crd.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/jamun_crd
 
 .PHONY: signoff-own signoff-flat-timing signoff-clock-tree signoff-hold signoff-vt signoff-utilization signoff-clock-slew
