@@ -21,11 +21,11 @@ jamun_crd,core_area_um2,125351
 jamun_crd,die_area_um2,126133
 jamun_crd,excepted_endpoints,736
 jamun_crd,exceptions,11
-jamun_crd,hold_slack_ns,0.00472
+jamun_crd,hold_slack_ns,0.003983
 jamun_crd,max_delays_ns,4.952
 jamun_crd,period_ns,0.952
 jamun_crd,power_mw,440.633
-jamun_crd,setup_slack_ns,-0.00935
+jamun_crd,setup_slack_ns,0.015262
 jamun_crd,synth_cells,77022
 jamun_crd,timed_endpoints,106042
 jamun_crd,wire_length_um,985787
