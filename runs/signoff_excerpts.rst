@@ -1,6 +1,103 @@
 Sign-off report excerpts
 ========================
 
+Release runs of r25
+-------------------
+
+Top, layout r25 (built by ``make`` from an empty build folder at ``840ce27``), whole run with the release bars at
+commit ``c252ce5`` (``make signoff-top SIGNOFF_FLAGS=--release``, that is ``signoff run signoff/jamun_crd.toml -j 8
+--release``), 2026-12-26, 79 minutes. Lines are cut at 200 characters and notes are left out::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 39 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  design       14 of 14 items passed, 65 s
+    PASS  grid         7 of 7 items passed, 89 s
+    PASS  crossings    10 of 10 items passed, 146 s
+    PASS  bench        16 of 16 items passed, 345 s
+    PASS  parasitics   3 of 3 items passed, 738 s
+    PASS  electrical   13 of 13 items passed, 740 s
+    PASS  slack        36 of 36 items passed, 753 s
+    PASS  corners      11 of 11 items passed, 755 s
+    PASS  macros       15 of 15 items passed, 760 s
+    PASS  gatesim      24 of 24 items passed, 772 s
+    PASS  coverage     3 of 3 items passed, 779 s
+    PASS  equiv        6 of 6 items passed, 825 s
+    PASS  power        4 of 4 items passed, 983 s
+    PASS  rtl          7 of 7 items passed, 1045 s
+    PASS  ir           2 of 2 items passed, 1304 s
+    PASS  lvs          7 of 7 items passed, 1451 s
+    PASS  routing      5 of 5 items passed, 2714 s
+    PASS  mutants      2 of 2 items passed, 3852 s
+    PASS  drc          3 of 3 items passed, 4233 s
+    PASS  exceptions   3 of 3 items passed, 4724 s
+    PASS  clocks       13 of 13 items passed, 4725 s
+    PASS  constrained  19 of 19 items passed, 4726 s
+    PASS  sdc          21 of 21 items passed, 4730 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=77022 die_area_um2=1.2613e+05 core_area_um2=1.2535e+05 cell_area_um2=14748 wire_length_um=9.9309e+05 power_mw=440.69 period_ns=0.952 
+    SIGNOFF PASS jamun_crd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Channel, layout r25 (the same as r24 byte for byte; built by ``make`` from an empty build folder at ``840ce27``),
+whole run with the release bars at commit ``c252ce5`` (``make signoff-channel SIGNOFF_FLAGS=--release``, that is
+``signoff run signoff/crd_channel.toml -j 4 --release``), 2026-12-26, 84 minutes. Lines are cut at 200 characters
+and notes are left out::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  macros       7 of 7 items passed, 69 s
+    PASS  crossings    8 of 8 items passed, 173 s
+    PASS  lvs          7 of 7 items passed, 324 s
+    PASS  equiv        6 of 6 items passed, 409 s
+    PASS  parasitics   3 of 3 items passed, 1055 s
+    PASS  electrical   13 of 13 items passed, 1055 s
+    PASS  slack        36 of 36 items passed, 1058 s
+    PASS  corners      11 of 11 items passed, 1058 s
+    PASS  rtl          7 of 7 items passed, 1316 s
+    PASS  bench        16 of 16 items passed, 1541 s
+    PASS  power        4 of 4 items passed, 2202 s
+    PASS  ir           2 of 2 items passed, 2578 s
+    PASS  routing      5 of 5 items passed, 2596 s
+    PASS  coverage     3 of 3 items passed, 3085 s
+    PASS  drc          3 of 3 items passed, 3476 s
+    PASS  gatesim      24 of 24 items passed, 3641 s
+    PASS  mutants      2 of 2 items passed, 4033 s
+    PASS  exceptions   3 of 3 items passed, 5051 s
+    PASS  clocks       13 of 13 items passed, 5052 s
+    PASS  constrained  19 of 19 items passed, 5052 s
+    PASS  sdc          21 of 21 items passed, 5056 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17447 wire_length_um=1.0216e+06 power_mw=93.831 period_ns=0.952 setup_slac
+    SIGNOFF PASS crd_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Top, layout r25, the slack record at ``840ce27`` that the top's release run compares with
+(``signoff run signoff/jamun_crd.toml --only slack --record -j 4``), 2026-12-26, 8 minutes::
+
+    PASS  slack        36 of 36 items passed, 482 s
+    N/A   record       3 figures were written to runs/signoff.csv, not compared
+    figures: period_ns=0.952 setup_slack_ns=0.015262 hold_slack_ns=0.003983
+    SIGNOFF PARTIAL jamun_crd (not signed off): 1 passed; not applicable: record; not run: lock, design, [...]
+
+Earlier runs
+------------
+
 Top, layout r24, whole run with ``--record`` at commit ``59f2759`` (layouts built at ``4a43a53``;
 ``signoff run signoff/jamun_crd.toml -j 8 --record``), 2026-12-26, 72 minutes. Lines are cut at 200 characters
 and notes are left out; the slack miss is the pending row::
