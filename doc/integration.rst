@@ -52,7 +52,7 @@ VDD and VSS come in on M8 (horizontal) and M9 (vertical) straps, 2.0 um wide, on
 
 The bumps that sign-off's drop analysis feeds from (``signoff/jamun_crd.toml``, written by ``scripts/bump_sources.py`` from the top's DEF) stand on the M9 straps every 30 um in both directions: VDD at x = 8.04 + 30 i um, VSS at x = 3.04 + 30 i um (i = 0 to 9), and both rails at y = 15.531 + 30 j um (j = 0 to 13), 140 feed points per rail.
 
-Power is known for the functional mode only. Sign-off's power from the sustained workload (``+test=workload``, its switching activity without cell delays, so glitches are left out) was 440.6 mW for the block (run r24), 0.63 A per rail at 0.7 V, of which each channel took 93.8 mW in its own whole run. Shift, with every flop toggling at 100 MHz, has not been analysed. The static drop was 0.114% on VDD and 0.109% on VSS inside a channel (r24, against its 0.5% share) and 0.61% and 0.87% at the top with the channels' current (r24, against 1.5%).
+Power is known for the functional mode only. Sign-off's power from the sustained workload (``+test=workload``, its switching activity without cell delays, so glitches are left out) was 440.7 mW for the block at TT (run r25, the release run), 0.63 A per rail at 0.7 V, of which each channel took 93.8 mW in its own run. Shift, with every flop toggling at 100 MHz, has not been analysed. The static drop was 0.114% on VDD and 0.109% on VSS inside a channel (r25, against its 0.5% share) and 0.61% and 0.87% at the top with the channels' current (r25, against 1.5%).
 
 Each channel is a hardened partition whose supply pins are its own M6 straps, which the top's M7 straps cross and join by vias. In the channel's LEF each strap is written as a row of 5 um pins on the same metal, cut midway between the top's M7 straps, so that every M7 via lands inside one piece. The metal and the vias are the same as with whole straps. The drop analysis puts a block's current at the centre of each of its pin shapes, so whole straps fed each channel's 135 mA in on its centre line, where the top read 2.5% on VDD and 3.2% on VSS (r19), while the pieces spread it along the straps as the channel's M5 straps take it out (0.61% and 0.87%, r21). To compare, the top's grid was built with the whole-strap LEF and with the pieces, and the two via sets were listed and compared one by one: both had the same 325,463 vias at the same places. The LEF of the pieces is the abstract that the block is signed off with.
 
@@ -67,7 +67,7 @@ clk_ring   ``clk_ring``, asynchronous          4.0 ns    120 / 8 ps
 clk_scan   ``clk_core`` and ``clk_ring``       10 ns     120 / 8 ps
 =========  ==================================  ========  ===============
 
-The block's insertion delay is at most 650 ps, so that its port registers are clocked together with the stations outside. Port delays count from the clock's mean arrival at the top's own registers, which is 398.9 ps at SS and 251.2 ps at FF on ``clk_core``, and 406.5 ps and 254.0 ps on ``clk_ring`` (run r24, flat timing). The registers behind each interface lie within 15 ps of that mean. ``doc/clock_schedule.rst`` gives the insertion delay and skew of each partition and of the block, the scheduled offset of each check bank's ``wclk`` with its measured arrival, and these means; it is generated from the flat timing of the layouts it names. The hand-off constraints (``make handoff``) write each budget against a named reference register, with the mean at each corner as a comment.
+The block's insertion delay is at most 650 ps, so that its port registers are clocked together with the stations outside. Port delays count from the clock's mean arrival at the top's own registers, which is 398.0 ps at SS and 250.4 ps at FF on ``clk_core``, and 406.3 ps and 253.9 ps on ``clk_ring`` (run r25, flat timing). The registers behind each interface lie within 15 ps of that mean. ``doc/clock_schedule.rst`` gives the insertion delay and skew of each partition and of the block, the scheduled offset of each check bank's ``wclk`` with its measured arrival, and these means; it is generated from the flat timing of the layouts it names. The hand-off constraints (``make handoff``) write each budget against a named reference register, with the mean at each corner as a comment.
 
 ==========================================  =============  ============
 Ports                                       Inside block   Left outside
@@ -95,16 +95,15 @@ Scan
 
 There are 20 chains. ``scan_in[3:0]`` to ``scan_in[15:12]`` run through channels 0 to 3, four chains each, and ``scan_in[19:16]`` through the top, with ``scan_out`` on the same bits. In shift the chip's clock controller drives a 10 ns scan clock on both clock pins, ``scan_en`` is high and both resets are held high. A chain that passes from the ``clk_core`` tree to the ``clk_ring`` tree has a lockup latch there. SRAM enables are forced off while ``scan_en`` is high, so shifting leaves the memories as they were. Capture is not timed by the block's constraints.
 
-In ``shift`` every data and scan port is timed against ``clk_scan`` with 4 ns of the 10 ns period left outside on each side, so ``scan_in`` must settle within 6 ns of the scan clock's edge at the block and ``scan_out`` is valid 6 ns after it at the latest; flat timing of r24 left 4.3 ns of setup slack in shift. In ``func`` the scan ports shift nothing and only settle within the cycle: 95 ps are left outside on each side. The chains are up to 5,369 flops long, so one load takes 5,369 scan clocks (53.7 us at 10 ns). Both clock pins take the scan clock; the top's ``clk_ring`` tree may reach the channels from 20 ps before to 60 ps after ``clk_core``, the window that the channels' layout closes.
+In ``shift`` every data and scan port is timed against ``clk_scan`` with 4 ns of the 10 ns period left outside on each side, so ``scan_in`` must settle within 6 ns of the scan clock's edge at the block and ``scan_out`` is valid 6 ns after it at the latest; flat timing of r25 left 4.34 ns of setup slack in shift. In ``func`` the scan ports shift nothing and only settle within the cycle: 95 ps are left outside on each side. The chains are up to 5,369 flops long, so one load takes 5,369 scan clocks (53.7 us at 10 ns). Both clock pins take the scan clock; the top's ``clk_ring`` tree may reach the channels from 20 ps before to 60 ps after ``clk_core``, the window that the channels' layout closes.
 
 Known limits and open items
 ---------------------------
 
-- The top's setup at SS is not met (``signoff/pending``, run r24): the merge chain's skid buffer behind ``u_channel1``'s ``eg_valid`` misses by some 9 to 10 ps. The README gives the current figures.
 - Paths through the SRAMs are estimates, since the kit's SRAM views are typical only.
 - Shift-mode power and drop have not been analysed.
-- ``make handoff-check`` compares the hand-off views with sign-off; on r22 and r23a it failed on shift setup at SS, where the two readings of a path with 4.4 ns of slack differ by 32.7 ps, more than its 10 ps tolerance. The cause has not been found.
-- About 40% of each channel's port connections reach a cell more than 20 um from the pin (r24), so much of each port's wire sits on the port net.
+- ``make handoff-check`` reads the top back from the hand-off views in a standard timer and compares it with sign-off. Until r24 it read both levels' parasitics reduced, which read the top's long wires short and failed its 10 ps tolerance on shift setup; it now reads them in full (run r25). On the release run's views it reads every judged figure within 2.1 ps of sign-off, except functional setup at SS: read flat, the worst path lies inside a channel (+2.8 ps), which the top's sign-off leaves to the channel's own run (+2.5 ps there), while the top's run reads +15.3 ps; the check fails on that difference of scope.
+- About 40% of each channel's port connections reach a cell more than 20 um from the pin (r24, the same channel layout as r25), so much of each port's wire sits on the port net.
 
 Software bring-up
 -----------------

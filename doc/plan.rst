@@ -242,7 +242,7 @@ top            6 mW of SRAMs, 11,128 um2 of cells at 2.8 mW/1,000 um2      37
 block          4 x 66 + 37, about 0.48 A per rail                          301
 =============  ==========================================================  =====
 
-Measured by sign-off from the sustained workload on layout r24: 93.8 mW per channel and 440.6 mW for the block, 0.63 A per rail, against the 66 mW and 301 mW estimated here; the drop was 0.114% on VDD and 0.109% on VSS inside a channel and 0.61% and 0.87% at the top.
+Measured by sign-off from the sustained workload on layout r25, the release run: 93.8 mW per channel and 440.7 mW for the block, 0.63 A per rail, against the 66 mW and 301 mW estimated here; the drop was 0.114% on VDD and 0.109% on VSS inside a channel and 0.61% and 0.87% at the top.
 
 The 1.1 fJ is the flop's own clock energy in the kit's tables (about 0.5 fJ a cycle) plus 1.5 fF of clock pin, wire and tree buffer per flop at 0.63 V (0.6 fJ). The 0.9 fJ is about 1 fF of pin and wire per output (0.4 fJ) plus 0.5 fJ of internal energy. The top's cells are taken at the channel's cell power density, (25 + 14) mW over 14,085 um2, or 2.8 mW per 1,000 um2. Counted like the channel instead, the top's own 20,422 registers and 76,527 cells (run r09) give 40 mW, about 1% more for the block. Over a channel the estimate gives 66 mW / 0.0238 mm2 = 2.8 W/mm2, or 4.4 uA/um2, and we size the whole grid for it.
 
@@ -264,7 +264,7 @@ The strap model leaves out the cell rails and the M5 and M6 straps of the strips
 
 That figure came from the channel's view rather than from the grid. The drop analysis draws a block's current at the centre of each of its supply pin shapes, and the channel's pins were its 46 and 47 M6 straps, each the whole width of the channel, so all of a channel's 135 mA entered the top's grid along the channel's centre line. The M9 straps at x = 128 um then carried 20 to 26 mA at each bump, five times the mean. The channel's view now gives each strap in pieces of 5 um, cut midway between the top's M7 straps, which spreads the current along the strap as the channel's M5 straps deliver it. The metal is the same, and the top's grid came out with the same vias. Sign-off's drop script for r19, run again by hand with the pieces added to the channel's pin shapes, read 0.61% on VDD and 0.88% on VSS; the grid itself was not changed. Sign-off's whole run of the routed top on the new view read 0.61% on VDD and 0.87% on VSS, at the request generator's SRAMs in the north-east corner (run r21).
 
-In the channel the M5 and M6 straps drop about 0.01%, so nearly all of the channel's drop is in the cell rails between M5 straps. The placed channel read 0.57% on VDD against its 0.5% share (run r09, on the smaller channel), which is an open miss. The channel's drop has not been estimated on this outline.
+In the channel the M5 and M6 straps drop about 0.01%, so nearly all of the channel's drop is in the cell rails between M5 straps. The placed channel read 0.57% on VDD against its 0.5% share (run r09, on the smaller channel, by the flow's estimate). On this outline sign-off's drop analysis of the routed channel read 0.114% on VDD and 0.109% on VSS (run r25), within the share.
 
 Hold buffers and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,18 +300,23 @@ The layout tool repairs against its own timer. On the routed channel of r20, wit
 ===========================  =========  ==========  ==============================================
 Margin                       Channel    Top         Basis
 ===========================  =========  ==========  ==============================================
-setup, routed repair         15 ps      5 ps        1 ps of timer spread and the detours that the
-                                                    router's clean-up gives the repair's own nets; at
-                                                    5 ps the channel's rounds stalled at -14 ps and
-                                                    then lost a reset net to a detour (r22), while
-                                                    15 ps at the top ended worse (r23b)
-hold, routed repair          8 ps       5 ps        1 ps of spread, and inside the channel hold
-                                                    reads 4 to 6 ps worse in context than alone
+setup, routed repair         15 ps      3 ps        channel: 1 ps of timer spread and the detours
+                                                    that the router's clean-up gives the repair's
+                                                    own nets; at 5 ps its rounds stalled at -14 ps
+                                                    and then lost a reset net to a detour (r22).
+                                                    Top: the layout tool's routed repair reads its
+                                                    own extraction, 7 to 9% heavier than sign-off's,
+                                                    so its figure is already on the safe side (r25)
+hold, routed repair          8 ps       6 ps        1 ps of spread, and inside the channel hold
+                                                    reads 4 to 6 ps worse in context than alone; at
+                                                    the top the tool's hold reads about as sign-off's
 hold, tree stage             15 ps      10 ps       kept from r18 to r21; what routing takes below
                                                     the routed margins is repaired there
 ===========================  =========  ==========  ==============================================
 
 From its second round, and only after a round that came within 10 ps of meeting setup, the routed repair may move a register's capture edge where data repair has stalled: a register whose data arrives within 3 ps of its edge takes a BUFx2 on its own clock pin, if its outgoing paths keep 25 ps and every input with under 100 ps of setup keeps 35 ps of hold; otherwise the cell is taken out again (``flow/eco.tcl``, LAST ENDS BY CLOCK SKEW). On r22 the repair had stalled at -3.6 ps on registers behind ``eg_ready`` whose outgoing paths had 40 to 180 ps to spare. Each such register is a useful-skew offset of one cell, which the clock tree check counts in the partition's skew. On r24 the step never ran: the channel met in its first round, and the top came within 10 ps only in its sixth and last (``runs/r24_port_nets.rst``). The routed repair also holds every port net through slew and setup repair, lets setup repair resize the cells at the ports, and makes an output's driver stronger where its held net breaks the slew limit (r24).
+
+At the top these rounds did not converge: over six rounds of r24 the worst end moved between -78 and -10 ps, because each round's repair read the nets it changed without their routed wires. The top is therefore repaired by the layout tool's own routed repair, which places and routes each of its rounds itself, extracts again and takes back a round that lost; it is called through a hook that the top's configuration names (``routed_repair_hook``, ``tools/routed_repair.tcl``), with the port cells and nets held. From r24's routed top it met in three rounds: setup +15.2 ps and hold +4.2 ps on sign-off's extractor (``runs/r25_routed_repair.rst``). The channel keeps the flow's rounds, which met in the first round on r24.
 
 Budgets
 -------
