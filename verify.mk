@@ -76,7 +76,7 @@ routed-channel: route-channel
 	signoff run signoff/crd_channel.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD_DIR)/signoff/crd_channel.routed
 
-routed-top: route-top
+routed-top: route-top views-channel
 	signoff run signoff/jamun_crd.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD_DIR)/signoff/jamun_crd.routed
 
