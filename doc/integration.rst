@@ -102,7 +102,7 @@ Known limits and open items
 
 - Paths through the SRAMs are estimates, since the kit's SRAM views are typical only.
 - Shift-mode power and drop have not been analysed.
-- ``make handoff-check`` reads the top back from the hand-off views in a standard timer and compares it with sign-off. Until r24 it read both levels' parasitics reduced, which read the top's long wires short and failed its 10 ps tolerance on shift setup; it now reads them in full (run r25). On the release run's views it reads every judged figure within 2.1 ps of sign-off, except functional setup at SS: read flat, the worst path lies inside a channel (+2.8 ps), which the top's sign-off leaves to the channel's own run (+2.5 ps there), while the top's run reads +15.3 ps; the check fails on that difference of scope.
+- ``make handoff-check`` reads the top back from the hand-off views in a standard timer and compares it with sign-off. Until r24 it read both levels' parasitics reduced, which read the top's long wires short and failed its 10 ps tolerance on shift setup; it now reads them in full (run r25). On the release run's views it reads every judged figure within 2.1 ps of sign-off, except functional setup at SS: read flat, the worst path lies inside a channel (+2.8 ps), which the top's sign-off leaves to the channel's own run (whose worst, +2.5 ps, is another path, ``core_rst_n`` under the channel's input budget), while the top's run reads +15.3 ps; the check fails on that difference of scope.
 - About 40% of each channel's port connections reach a cell more than 20 um from the pin (r24, the same channel layout as r25), so much of each port's wire sits on the port net.
 
 Software bring-up
