@@ -62,12 +62,27 @@ foreach block $blocks {
 }
 
 # SLACK
-set prefix $checks/$mode.$corner_name
-set summary [open $prefix.slack.part w]
-puts $summary "# ps"
-foreach {side delay} {setup max hold min} {
-  report_checks -path_delay $delay -group_path_count 5 -fields {slew capacitance} > $prefix.$side.rpt
-  set source [open $prefix.$side.rpt]
+# Sign-off times the top with each channel as its timing view, so its paths are those that leave or enter a
+# channel or never touch one; a path from a channel's register to a register of the same channel is the
+# channel's own sign-off's. The top's reading takes the same paths from the flat design: those through a
+# channel's pins, and those from the top's own inputs and instances to its own outputs and instances. The
+# flat reading of every path stands beside it, and make signoff-flat-timing judges that one.
+set boundary {}
+foreach block $blocks {
+  foreach copy [get_cells -filter "ref_name == $block" *] {
+    lappend boundary {*}[get_pins -of_objects $copy]
+  }
+}
+set own_cells [get_cells -filter "ref_name != [join $blocks " && ref_name != "]" *]
+if {![llength $boundary] || ![llength $own_cells]} {
+  error "no block pins or no cells of the top's own in $level"
+}
+set own_starts [concat [all_inputs] $own_cells]
+set own_ends [concat [all_outputs] $own_cells]
+
+# report_checks prints each path group's worst paths; the reading is the least slack in the report.
+proc least_slack {report what} {
+  set source [open $report]
   set text [read $source]
   close $source
   set slacks {}
@@ -75,9 +90,24 @@ foreach {side delay} {setup max hold min} {
     lappend slacks $slack
   }
   if {![llength $slacks]} {
-    error "no $side path in $mode at $corner_name"
+    error "no path for $what in $report"
   }
-  puts $summary "$side [tcl::mathfunc::min {*}$slacks]"
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+set prefix $checks/$mode.$corner_name
+set summary [open $prefix.slack.part w]
+puts $summary "# side, reading, least slack in ps"
+foreach {side delay} {setup max hold min} {
+  report_checks -path_delay $delay -group_path_count 5 -fields {slew capacitance} > $prefix.$side.rpt
+  puts $summary "$side flat [least_slack $prefix.$side.rpt "$side in $mode at $corner_name"]"
+  report_checks -path_delay $delay -through $boundary -group_path_count 5 -fields {slew capacitance} \
+    > $prefix.$side.crossing.rpt
+  report_checks -path_delay $delay -from $own_starts -to $own_ends -group_path_count 5 -fields {slew capacitance} \
+    > $prefix.$side.own.rpt
+  set crossing [least_slack $prefix.$side.crossing.rpt "$side across a block's pins in $mode at $corner_name"]
+  set own [least_slack $prefix.$side.own.rpt "$side on the top's own paths in $mode at $corner_name"]
+  puts $summary "$side top [expr {min($crossing, $own)}]"
 }
 close $summary
 check_setup -verbose > $prefix.check_setup.rpt

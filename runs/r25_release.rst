@@ -106,3 +106,6 @@ four-state, ``check-four-state``            pass: ``+test=latency`` (14 cycles),
                                             ``+test=errors``
 equivalence, ``check-equivalence-*``        both final netlists EQUIVALENT to the RTL, scan held off
 =========================================== ======================================================================
+
+The hand-off comparison was later limited to the paths that the top's sign-off times, and then passed on these
+views (``runs/r25_handoff_scope.rst``).

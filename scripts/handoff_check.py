@@ -9,6 +9,7 @@ from timing_report import report_paths
 
 CORNERS = {"slow": "SS", "fast": "FF"}
 SIDES = ("setup", "hold")
+READINGS = ("top", "flat")
 
 
 def fail(text):
@@ -16,28 +17,31 @@ def fail(text):
 
 
 def read_slack(path):
-    """{side: worst slack in ps} from a timing session's summary."""
+    """{(side, reading): least slack in ps} from a timing session's summary, where the reading is 'top' (the
+    paths that sign-off times at the top) or 'flat' (every path)."""
     if not path.is_file():
         fail(f"{path} is missing")
     figures = {}
     for line in path.read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
-        match = re.fullmatch(r"(setup|hold) (-?[\d.]+)", line.strip())
+        match = re.fullmatch(r"(setup|hold) (top|flat) (-?[\d.]+)", line.strip())
         if not match:
             fail(f"unparsed line in {path}: {line}")
-        figures[match.group(1)] = float(match.group(2))
-    if set(figures) != set(SIDES):
-        fail(f"{path} lacks a setup or hold figure")
+        figures[match.group(1), match.group(2)] = float(match.group(3))
+    if set(figures) != {(side, reading) for side in SIDES for reading in READINGS}:
+        fail(f"{path} lacks a figure of each side and reading")
     return figures
 
 
-def worst_path(path, scale):
-    """(slack in ps, startpoint, endpoint) of the worst path of a report_checks report in ps or ns."""
-    paths = report_paths(path, fail, scale)
-    if not paths:
-        fail(f"no path in {path}")
-    return paths[0]
+def worst_path(paths, scale):
+    """(slack in ps, startpoint, endpoint) of the worst path of report_checks reports in ps or ns."""
+    found = []
+    for path in paths:
+        found.extend(report_paths(path, fail, scale))
+    if not found:
+        fail(f"no path in {', '.join(str(path) for path in paths)}")
+    return min(found, key=lambda found_path: found_path[0])
 
 
 def timer_warnings(log):
@@ -82,8 +86,9 @@ def annotation(path):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Setup at SS and hold at FF of the top as a standard timer reads it from the hand-off, set beside "
-        "sign-off's figures. Fails where the timer questioned the constraints, where a loaded driver lacks parasitics "
+        description="Setup at SS and hold at FF of the top as a standard timer reads it from the hand-off, on the "
+        "paths that sign-off times at the top (those across a channel's pins and those of the top's own logic), set "
+        "beside sign-off's figures; the flat reading of every path is shown, not judged. Fails where the timer questioned the constraints, where a loaded driver lacks parasitics "
         "or a net inside one level lacks some, where the channel's layout view differs from the one that the top was "
         "built on, or where a figure differs from sign-off's by more than --tolerance.")
     parser.add_argument("--dir", type=Path, required=True, help="folder of the timing sessions' files")
@@ -102,7 +107,7 @@ def main():
 
     failed = []
     notes = []
-    lines = [f"{'mode':<6} {'check':<6} {'corner':<6} {'hand-off':>9} {'sign-off':>9} {'difference':>10}  (ps)"]
+    lines = [f"{'mode':<6} {'check':<6} {'corner':<6} {'hand-off':>9} {'sign-off':>9} {'difference':>10} {'flat':>9}  (ps)"]
     details = []
     for mode in options.modes:
         for corner, code in CORNERS.items():
@@ -112,7 +117,7 @@ def main():
                 key = f"{side}_slack_{mode}_{code}_ns"
                 if key not in signoff:
                     fail(f"{report} has no {key}")
-                ours = figures[side]
+                ours = figures[side, "top"]
                 theirs = signoff[key] * 1000.0
                 difference = ours - theirs
                 judged = (side, code) in {("setup", "SS"), ("hold", "FF")}
@@ -120,12 +125,17 @@ def main():
                 if judged and abs(difference) > options.tolerance:
                     verdict = "  over the tolerance"
                     failed.append(f"{side} in {mode} at {code} differs from sign-off's by {difference:+.1f} ps")
-                lines.append(f"{mode:<6} {side:<6} {code:<6} {ours:>9.1f} {theirs:>9.1f} {difference:>+10.1f}{verdict}")
-                slack, start, end = worst_path(Path(f"{prefix}.{side}.rpt"), 1.0)
+                lines.append(f"{mode:<6} {side:<6} {code:<6} {ours:>9.1f} {theirs:>9.1f} {difference:>+10.1f} "
+                             f"{figures[side, 'flat']:>9.1f}{verdict}")
+                slack, start, end = worst_path([Path(f"{prefix}.{side}.crossing.rpt"), Path(f"{prefix}.{side}.own.rpt")], 1.0)
+                if abs(slack - ours) > 0.01:
+                    fail(f"the worst path of {prefix}.{side}.crossing.rpt and .own.rpt reads {slack} ps, the summary {ours}")
+                flat_slack, flat_start, flat_end = worst_path([Path(f"{prefix}.{side}.rpt")], 1.0)
                 signoff_slack, signoff_start, signoff_end = worst_path(
-                    options.signoff / "timing" / mode / code / f"{side}.rpt", 1000.0)
+                    [options.signoff / "timing" / mode / code / f"{side}.rpt"], 1000.0)
                 details.append(f"{mode} {side} {code}, hand-off {slack:.1f} ps: {start} -> {end}")
                 details.append(f"{mode} {side} {code}, sign-off {signoff_slack:.1f} ps: {signoff_start} -> {signoff_end}")
+                details.append(f"{mode} {side} {code}, flat {flat_slack:.1f} ps: {flat_start} -> {flat_end}")
 
             for line in timer_warnings(options.dir / "logs" / f"timing_{mode}.{corner}.log"):
                 failed.append(f"the timer questioned the constraints in {mode} at {code}: {line}")
