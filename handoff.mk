@@ -12,7 +12,7 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(
   .gds .lef .v .pg.v $(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib .$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
 handoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,$(if $(filter fast,$(1)),FF,$(error no corner $(1)))))
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-shift-power
 handoff: $(HANDOFF_FILES)
 
 # $(call handoff_level,LEVEL,INPUTS,GDS_INPUTS): INPUTS are views that the level's sessions read besides its
@@ -89,7 +89,7 @@ HANDOFF_TIMING_INPUTS := $(addprefix $(HANDOFF_DIR)/crd_channel/crd_channel,.v .
   $(addprefix $(HANDOFF_DIR)/jamun_crd/jamun_crd,.v .slow.spef .fast.spef .func.sdc .shift.sdc)
 HANDOFF_SLACK := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_CHECK_DIR)/$(mode).$(corner).slack))
 
-$(HANDOFF_CHECK_DIR)/%.slack: $(HANDOFF_TIMING_INPUTS) flow/handoff_check.tcl
+$(HANDOFF_CHECK_DIR)/%.slack: $(HANDOFF_TIMING_INPUTS) flow/handoff_read.tcl flow/handoff_check.tcl
 	mkdir -p $(HANDOFF_CHECK_DIR)/logs
 	HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	MODE=$(basename $*) CORNER=$(call handoff_corner,$(subst .,,$(suffix $*))) \
@@ -100,3 +100,16 @@ $(HANDOFF_CHECK_DIR)/%.slack: $(HANDOFF_TIMING_INPUTS) flow/handoff_check.tcl
 handoff-check: $(HANDOFF_FILES) $(HANDOFF_SLACK) $(HANDOFF_CHANNEL_VIEWS) scripts/handoff_check.py
 	$(PYTHON) scripts/handoff_check.py --dir $(HANDOFF_CHECK_DIR) --signoff $(SIGNOFF_TOP_DIR) \
 	  --views $(HANDOFF_WORK)/crd_channel/views --built-on $(CHANNEL)/views --out $(HANDOFF_CHECK_DIR)/comparison.txt
+
+# SHIFT POWER
+# An estimate of the power of scan shift, which sign-off's power, run on the functional workload with the scan
+# inputs held, does not give (flow/shift_power.tcl says how it is made). It is read from the hand-off at TT.
+$(HANDOFF_CHECK_DIR)/shift.typical.power.rpt: $(addprefix $(HANDOFF_DIR)/crd_channel/crd_channel,.v .typical.spef) \
+  $(addprefix $(HANDOFF_DIR)/jamun_crd/jamun_crd,.v .typical.spef .shift.sdc) flow/handoff_read.tcl flow/shift_power.tcl
+	mkdir -p $(HANDOFF_CHECK_DIR)/logs
+	HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) MODE=shift CORNER=TT \
+	/usr/bin/time -f 'shift power: %e s, %M KB' -a -o $(HANDOFF_CHECK_DIR)/logs/times.txt \
+	sta -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/shift_power.tcl > $(HANDOFF_CHECK_DIR)/logs/shift_power.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_CHECK_DIR)/logs/shift_power.log; exit 1; }
+
+handoff-shift-power: $(HANDOFF_CHECK_DIR)/shift.typical.power.rpt
