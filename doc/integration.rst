@@ -52,7 +52,7 @@ VDD and VSS come in on M8 (horizontal) and M9 (vertical) straps, 2.0 um wide, on
 
 The bumps that sign-off's drop analysis feeds from (``signoff/jamun_crd.toml``, written by ``scripts/bump_sources.py`` from the top's DEF) stand on the M9 straps every 30 um in both directions: VDD at x = 8.04 + 30 i um, VSS at x = 3.04 + 30 i um (i = 0 to 9), and both rails at y = 15.531 + 30 j um (j = 0 to 13), 140 feed points per rail.
 
-Power is known for the functional mode only. Sign-off's power from the sustained workload (``+test=workload``, its switching activity without cell delays, so glitches are left out) was 440.7 mW for the block at TT (run r25, the release run), 0.63 A per rail at 0.7 V, of which each channel took 93.8 mW in its own run. Shift, with every flop toggling at 100 MHz, has not been analysed. The static drop was 0.114% on VDD and 0.109% on VSS inside a channel (r25, against its 0.5% share) and 0.61% and 0.87% at the top with the channels' current (r25, against 1.5%).
+Sign-off's power from the sustained workload (``+test=workload``, its switching activity without cell delays, so glitches are left out) was 440.7 mW for the block at TT (run r25, the release run), 0.63 A per rail at 0.7 V, of which each channel took 93.8 mW in its own run. Sign-off's power cannot give the power of shift, since its simulation holds the scan inputs. An estimate stands in (``make handoff-shift-power``, ``flow/shift_power.tcl``, run on r25's hand-off at commit ``d4675db``): a standard timer reads the hand-off at TT with the shift constraints, every register's output changing on half of the 10 ns shift cycles as random patterns do, and carries that activity through the logic. It gives 95.2 mW for the block, 0.14 A per rail, of which each channel takes 20.2 to 20.7 mW; with every register held it gives 38.6 mW, of which 20.7 mW are the SRAMs, whose views charge their clock pins on every cycle whether enabled or not. Glitches are not counted. The drop in shift was not analysed; since the static drop grows linearly with the currents and every channel and the top draw under a quarter of their functional power in shift, it is expected under a quarter of the functional drop, but no analysis shows it. The static drop was 0.114% on VDD and 0.109% on VSS inside a channel (r25, against its 0.5% share) and 0.61% and 0.87% at the top with the channels' current (r25, against 1.5%).
 
 Each channel is a hardened partition whose supply pins are its own M6 straps, which the top's M7 straps cross and join by vias. In the channel's LEF each strap is written as a row of 5 um pins on the same metal, cut midway between the top's M7 straps, so that every M7 via lands inside one piece. The metal and the vias are the same as with whole straps. The drop analysis puts a block's current at the centre of each of its pin shapes, so whole straps fed each channel's 135 mA in on its centre line, where the top read 2.5% on VDD and 3.2% on VSS (r19), while the pieces spread it along the straps as the channel's M5 straps take it out (0.61% and 0.87%, r21). To compare, the top's grid was built with the whole-strap LEF and with the pieces, and the two via sets were listed and compared one by one: both had the same 325,463 vias at the same places. The LEF of the pieces is the abstract that the block is signed off with.
 
@@ -101,8 +101,8 @@ Known limits and open items
 ---------------------------
 
 - Paths through the SRAMs are estimates, since the kit's SRAM views are typical only.
-- Shift-mode power and drop have not been analysed.
-- ``make handoff-check`` reads the top back from the hand-off views in a standard timer and compares it with sign-off. Until r24 it read both levels' parasitics reduced, which read the top's long wires short and failed its 10 ps tolerance on shift setup; it now reads them in full (run r25). On the release run's views it reads every judged figure within 2.1 ps of sign-off, except functional setup at SS: read flat, the worst path lies inside a channel (+2.8 ps), which the top's sign-off leaves to the channel's own run (whose worst, +2.5 ps, is another path, ``core_rst_n`` under the channel's input budget), while the top's run reads +15.3 ps; the check fails on that difference of scope.
+- Shift-mode power is an estimate of our own at TT (above), and its drop was not analysed.
+- ``make handoff-check`` reads the top back from the hand-off views in a standard timer and compares it with sign-off, on the paths that the top's sign-off times: those through a channel's pins and those of the top's own logic. A path from a channel's register to a register of the same channel is left to the channel's own run and to the flat timing check. On the release run's views every figure agrees within 2.1 ps of sign-off, on the same worst paths (``runs/r25_handoff_scope.rst``). Until r24 it read both levels' parasitics reduced, which read the top's long wires short; it reads them in full since r25. Read flat over every path, the worst functional setup path at SS lies inside a channel at +2.8 ps; the check shows that figure and does not judge it.
 - About 40% of each channel's port connections reach a cell more than 20 um from the pin (r24, the same channel layout as r25), so much of each port's wire sits on the port net.
 
 Software bring-up
