@@ -1,6 +1,91 @@
 Sign-off report excerpts
 ========================
 
+Release run r26
+---------------
+
+One ``make -j2 signoff SIGNOFF_FLAGS=--release`` from an empty build folder at commit ``8c5dbe9``, 2026-12-26
+(``runs/r26_release.rst``). The layouts are r25's byte for byte. Lines are cut at 200 characters and notes are
+left out.
+
+Top, ``signoff run signoff/jamun_crd.toml -j 8 --release``, 87 minutes::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  placement    4 of 4 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  design       14 of 14 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 90 s
+    PASS  crossings    10 of 10 items passed, 243 s
+    PASS  bench        16 of 16 items passed, 250 s
+    PASS  parasitics   3 of 3 items passed, 772 s
+    PASS  electrical   13 of 13 items passed, 772 s
+    PASS  slack        36 of 36 items passed, 793 s
+    PASS  corners      11 of 11 items passed, 794 s
+    PASS  gatesim      24 of 24 items passed, 798 s
+    PASS  macros       15 of 15 items passed, 848 s
+    PASS  coverage     3 of 3 items passed, 940 s
+    PASS  power        4 of 4 items passed, 1033 s
+    PASS  equiv        6 of 6 items passed, 1216 s
+    PASS  ir           2 of 2 items passed, 1324 s
+    PASS  lvs          7 of 7 items passed, 1488 s
+    PASS  rtl          7 of 7 items passed, 1491 s
+    PASS  mutants      2 of 2 items passed, 3586 s
+    PASS  drc          3 of 3 items passed, 3706 s
+    PASS  exceptions   3 of 3 items passed, 4635 s
+    PASS  clocks       13 of 13 items passed, 4638 s
+    PASS  constrained  19 of 19 items passed, 4639 s
+    PASS  sdc          21 of 21 items passed, 4642 s
+    PASS  routing      5 of 5 items passed, 5216 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=77022 die_area_um2=1.2613e+05 core_area_um2=1.2535e+05 cell_area_um2=14748 wire_length_um=9.9309e+05 power_mw=440.69 period_ns=0.952 
+    SIGNOFF PASS jamun_crd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Channel, ``signoff run signoff/crd_channel.toml -j 4 --release``, 98 minutes beside the top's layout::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  design       14 of 14 items passed, 42 s
+    PASS  grid         7 of 7 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 60 s
+    PASS  macros       7 of 7 items passed, 77 s
+    PASS  crossings    8 of 8 items passed, 182 s
+    PASS  lvs          7 of 7 items passed, 374 s
+    PASS  equiv        6 of 6 items passed, 829 s
+    PASS  rtl          7 of 7 items passed, 1008 s
+    PASS  coverage     3 of 3 items passed, 1264 s
+    PASS  bench        16 of 16 items passed, 1444 s
+    PASS  parasitics   3 of 3 items passed, 1541 s
+    PASS  electrical   13 of 13 items passed, 1542 s
+    PASS  slack        36 of 36 items passed, 1544 s
+    PASS  corners      11 of 11 items passed, 1544 s
+    PASS  routing      5 of 5 items passed, 2220 s
+    PASS  power        4 of 4 items passed, 3411 s
+    PASS  ir           2 of 2 items passed, 3541 s
+    PASS  drc          3 of 3 items passed, 3730 s
+    PASS  gatesim      24 of 24 items passed, 3943 s
+    PASS  mutants      2 of 2 items passed, 4411 s
+    PASS  exceptions   3 of 3 items passed, 5894 s
+    PASS  clocks       13 of 13 items passed, 5895 s
+    PASS  constrained  19 of 19 items passed, 5895 s
+    PASS  sdc          21 of 21 items passed, 5902 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17447 wire_length_um=1.0216e+06 power_mw=93.831 period_ns=0.952 setup_slac
+    SIGNOFF PASS crd_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Release runs of r25
 -------------------
 
