@@ -242,7 +242,7 @@ top            6 mW of SRAMs, 11,128 um2 of cells at 2.8 mW/1,000 um2      37
 block          4 x 66 + 37, about 0.48 A per rail                          301
 =============  ==========================================================  =====
 
-Measured by sign-off from the sustained workload on layout r25, the release run: 93.8 mW per channel and 440.7 mW for the block, 0.63 A per rail, against the 66 mW and 301 mW estimated here; the drop was 0.114% on VDD and 0.109% on VSS inside a channel and 0.61% and 0.87% at the top.
+Measured by sign-off from the sustained workload on layout r25, and the same in the release run r26, which rebuilt it byte for byte: 93.8 mW per channel and 440.7 mW for the block, 0.63 A per rail, against the 66 mW and 301 mW estimated here; the drop was 0.114% on VDD and 0.109% on VSS inside a channel and 0.61% and 0.87% at the top.
 
 The 1.1 fJ is the flop's own clock energy in the kit's tables (about 0.5 fJ a cycle) plus 1.5 fF of clock pin, wire and tree buffer per flop at 0.63 V (0.6 fJ). The 0.9 fJ is about 1 fF of pin and wire per output (0.4 fJ) plus 0.5 fJ of internal energy. The top's cells are taken at the channel's cell power density, (25 + 14) mW over 14,085 um2, or 2.8 mW per 1,000 um2. Counted like the channel instead, the top's own 20,422 registers and 76,527 cells (run r09) give 40 mW, about 1% more for the block. Over a channel the estimate gives 66 mW / 0.0238 mm2 = 2.8 W/mm2, or 4.4 uA/um2, and we size the whole grid for it.
 
