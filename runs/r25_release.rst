@@ -109,3 +109,6 @@ equivalence, ``check-equivalence-*``        both final netlists EQUIVALENT to th
 
 The hand-off comparison was later limited to the paths that the top's sign-off times, and then passed on these
 views (``runs/r25_handoff_scope.rst``).
+
+Release 1.0 was later made from one ``make signoff`` at ``8c5dbe9``, which rebuilt these layouts byte for byte
+(``runs/r26_release.rst``); ``c252ce5`` is no longer the release commit.
