@@ -20,9 +20,11 @@ foreach block $blocks {
 # No LEF is read, so the design links from Liberty alone. The channel's own timing view is left out,
 # because its routed netlist takes its place.
 set libraries {}
+# Where the kit holds two releases of a library (SIMPLE_RVT_FF), the names are sorted so that the older one is
+# read on any machine, as sign-off does; glob alone lists them in the folder's order.
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
-    lappend libraries [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] 0]
+    lappend libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
   }
   lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
 }

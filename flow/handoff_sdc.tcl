@@ -10,7 +10,7 @@ read_db $results/eco.odb
 set typical_libraries {}
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
-    lappend typical_libraries [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*] 0]
+    lappend typical_libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*]] 0]
   }
   lappend typical_libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
 }
