@@ -152,6 +152,10 @@ no input of a layout or of ``make signoff``: they limit ``make handoff-check`` t
 sign-off times (``runs/r25_handoff_scope.rst``), add ``make handoff-shift-power``, and bring the records and
 documents to this run.
 
+Later, ``b1db7af`` changed an input of every layout: it sorts the kit's library names before taking the first
+of a pattern. Built from an empty folder with it, the layouts are the same byte for byte as these (run r27,
+``runs/r27_library_order.rst``).
+
 Hand-off
 --------
 

@@ -39,3 +39,5 @@ r25,crd_channel,RTL frozen (0b6a5a5),"release run: r24's layout rebuilt byte for
 r25-top,jamun_crd,top RTL after freeze (4c873de),"release run: built by make from an empty build folder at 840ce27, routed repair by the layout tool; whole sign-off with the release bars at c252ce5 (SIGNOFF PASS)",15.3,0.0,4.0,not read,0,14748
 r26,crd_channel,RTL frozen (0b6a5a5),"release run: one make -j2 signoff from an empty build folder at 8c5dbe9 with the release bars (SIGNOFF PASS); layout the same byte for byte as r25; area is sign-off's cell area",2.5,0.0,11.3,not read,0,17447
 r26-top,jamun_crd,top RTL after freeze (4c873de),"release run: one make -j2 signoff from an empty build folder at 8c5dbe9 with the release bars (SIGNOFF PASS); layout the same byte for byte as r25",15.3,0.0,4.0,not read,0,14748
+r27,crd_channel,RTL frozen (0b6a5a5),"libraries picked in sorted order (b1db7af): make route-top from an empty build folder; final.def and final.v the same byte for byte as r26; sign-off not run",2.5,0.0,11.3,not read,0,17447
+r27-top,jamun_crd,top RTL after freeze (4c873de),"libraries picked in sorted order (b1db7af): the same byte for byte as r26; flat timing the same as r26; sign-off not run",15.3,0.0,4.0,not read,0,14748
