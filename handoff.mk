@@ -48,7 +48,7 @@ $(HANDOFF_DIR)/$(1)/$(1).%.spef: $(HANDOFF_WORK)/$(1)/results.hash
 # CONSTRAINTS
 # The session places each mode's budgets on the routed trees and writes the clocks' reference pins and mean
 # arrivals; the script writes them into a copy of the mode's constraints.
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(HANDOFF_WORK)/$(1)/results.hash constraints/$(1).%.sdc flow/handoff_sdc.tcl \
+$(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(HANDOFF_WORK)/$(1)/results.hash constraints/$(1).%.sdc flow/kit.tcl flow/handoff_sdc.tcl \
   flow/scenes.tcl scripts/handoff_sdc.py $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1).$(corner).spef) $(2)
 	$$(call pnr_check,$(1),$(HANDOFF_WORK)/$(1),handoff_sdc,$(HANDOFF_WORK),sdc_$(1)_$$*,MODE=$$* HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1))
 	$$(PYTHON) scripts/handoff_sdc.py --source constraints/$(1).$$*.sdc --arrivals $(HANDOFF_WORK)/$(1).$$*.arrivals --out $$@
@@ -89,7 +89,7 @@ HANDOFF_TIMING_INPUTS := $(addprefix $(HANDOFF_DIR)/crd_channel/crd_channel,.v .
   $(addprefix $(HANDOFF_DIR)/jamun_crd/jamun_crd,.v .slow.spef .fast.spef .func.sdc .shift.sdc)
 HANDOFF_SLACK := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_CHECK_DIR)/$(mode).$(corner).slack))
 
-$(HANDOFF_CHECK_DIR)/%.slack: $(HANDOFF_TIMING_INPUTS) flow/handoff_read.tcl flow/handoff_check.tcl
+$(HANDOFF_CHECK_DIR)/%.slack: $(HANDOFF_TIMING_INPUTS) flow/kit.tcl flow/handoff_read.tcl flow/handoff_check.tcl
 	mkdir -p $(HANDOFF_CHECK_DIR)/logs
 	HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	MODE=$(basename $*) CORNER=$(call handoff_corner,$(subst .,,$(suffix $*))) \
@@ -105,7 +105,7 @@ handoff-check: $(HANDOFF_FILES) $(HANDOFF_SLACK) $(HANDOFF_CHANNEL_VIEWS) script
 # An estimate of the power of scan shift, which sign-off's power, run on the functional workload with the scan
 # inputs held, does not give (flow/shift_power.tcl says how it is made). It is read from the hand-off at TT.
 $(HANDOFF_CHECK_DIR)/shift.typical.power.rpt: $(addprefix $(HANDOFF_DIR)/crd_channel/crd_channel,.v .typical.spef) \
-  $(addprefix $(HANDOFF_DIR)/jamun_crd/jamun_crd,.v .typical.spef .shift.sdc) flow/handoff_read.tcl flow/shift_power.tcl
+  $(addprefix $(HANDOFF_DIR)/jamun_crd/jamun_crd,.v .typical.spef .shift.sdc) flow/kit.tcl flow/handoff_read.tcl flow/shift_power.tcl
 	mkdir -p $(HANDOFF_CHECK_DIR)/logs
 	HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) MODE=shift CORNER=TT \
 	/usr/bin/time -f 'shift power: %e s, %M KB' -a -o $(HANDOFF_CHECK_DIR)/logs/times.txt \

@@ -41,7 +41,7 @@ signoff-own: signoff-flat-timing signoff-clock-tree signoff-hold signoff-vt sign
 
 # FLAT TIMING
 # Both routed netlists with each level's final extraction, one session for each mode and corner.
-FLAT_INPUTS := $(CHANNEL)/final.spef $(TOP)/final.spef $(CHANNEL)/final.v $(TOP)/final.v flow/flat_timing.tcl
+FLAT_INPUTS := $(CHANNEL)/final.spef $(TOP)/final.spef $(CHANNEL)/final.v $(TOP)/final.v flow/kit.tcl flow/flat_timing.tcl
 $(CHECK_DIR)/flat/%.slow.slack: $(FLAT_INPUTS)
 	$(call pnr_check,jamun_crd,$(TOP),flat_timing,$(CHECK_DIR),flat_$*_slow,MODE=$* CORNER=SS)
 $(CHECK_DIR)/flat/%.fast.slack: $(FLAT_INPUTS)

@@ -7,33 +7,14 @@ set corner $::env(CORNER)
 set corner_name [dict get {SS slow TT typical FF fast} $corner]
 set build [file dirname $results]
 
-# SRAMS OF BOTH LEVELS
-source flow/$level.cfg.tcl
-set blocks $hard_blocks
-set srams $sram_masters
-foreach block $blocks {
-  source flow/$block.cfg.tcl
-  lappend srams {*}$sram_masters
-}
-
 # LIBRARIES
 # No LEF is read, so the design links from Liberty alone. The channel's own timing view is left out,
 # because its routed netlist takes its place.
-set libraries {}
-# Where the kit holds two releases of a library (SIMPLE_RVT_FF), the names are sorted so that the older one is
-# read on any machine, as sign-off does; glob alone lists them in the folder's order.
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
-  }
-  lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
-foreach macro [lsort -unique $srams] {
-  lappend libraries $platform/lib/NLDM/$macro.lib
-}
-foreach library $libraries {
-  read_liberty $library
-}
+source flow/kit.tcl
+set flat_libraries [read_flat_libraries $platform $corner $level]
+set blocks [dict get $flat_libraries blocks]
+set srams [dict get $flat_libraries srams]
+set libraries [dict get $flat_libraries libraries]
 
 # NETLISTS
 foreach block $blocks {

@@ -9,31 +9,11 @@ set corner_name [dict get {SS slow TT typical FF fast} $corner]
 set mode $::env(MODE)
 set level jamun_crd
 
-# SRAMS OF BOTH LEVELS
-source flow/$level.cfg.tcl
-set blocks $hard_blocks
-set srams $sram_masters
-foreach block $blocks {
-  source flow/$block.cfg.tcl
-  lappend srams {*}$sram_masters
-}
-
 # LIBRARIES
-# The kit's cells and SRAMs at this corner; each level comes as its netlist. Where the kit holds two releases
-# of a library, the older one is read, as sign-off does.
-set libraries {}
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
-  }
-  lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
-foreach macro [lsort -unique $srams] {
-  lappend libraries $platform/lib/NLDM/$macro.lib
-}
-foreach library $libraries {
-  read_liberty $library
-}
+# The kit's cells and the SRAMs of both levels at this corner; each level comes as its netlist.
+source flow/kit.tcl
+set flat_libraries [read_flat_libraries $platform $corner $level]
+set blocks [dict get $flat_libraries blocks]
 
 # NETLISTS
 foreach block $blocks {

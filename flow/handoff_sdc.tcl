@@ -7,13 +7,7 @@ set sdc constraints/$level.$mode.sdc
 read_db $results/eco.odb
 
 # TYPICAL CORNER VIEWS
-set typical_libraries {}
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend typical_libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*]] 0]
-  }
-  lappend typical_libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
-}
+set typical_libraries [kit_cell_libraries $platform TT]
 foreach block $hard_blocks {
   lappend typical_libraries [file dirname $results]/$block/views/$block.typical.lib
 }

@@ -1,14 +1,6 @@
 # FAST CORNER VIEWS
 # setup.tcl has read the slow corner. The register files have one typical view, which serves both.
-set fast_libraries {}
-# Where the kit holds two releases of a library (SIMPLE_RVT_FF), the names are sorted so that the older one is
-# read on any machine, as sign-off does; glob alone lists them in the folder's order.
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend fast_libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_nldm_*.lib*]] 0]
-  }
-  lappend fast_libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
-}
+set fast_libraries [kit_cell_libraries $platform FF]
 foreach library $fast_libraries {
   read_liberty $library
 }
@@ -17,13 +9,7 @@ foreach block $hard_blocks {
   read_liberty [lindex $fast_libraries end]
 }
 
-set slow_libraries {}
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libraries [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]] 0]
-  }
-  lappend slow_libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-}
+set slow_libraries [kit_cell_libraries $platform SS]
 foreach block $hard_blocks {
   lappend slow_libraries [file dirname $results]/$block/views/$block.slow.lib
 }

@@ -3,11 +3,10 @@ set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set results $::env(RESULTS_DIR)
 source flow/outline.tcl
+source flow/kit.tcl
 source flow/$level.cfg.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-# Where the kit holds two releases of a library (SIMPLE_RVT_FF), the names are sorted so that the older one is
-# read on any machine, as sign-off does; glob alone lists them in the folder's order.
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
@@ -24,11 +23,8 @@ if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
 set corner_name [dict get {SS slow TT typical FF fast} $corner]
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+foreach library [kit_cell_libraries $platform $corner] {
+  read_liberty $library
 }
 foreach macro $sram_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
