@@ -29,3 +29,10 @@ Result
 
 The change therefore leaves the release's layouts and figures as they are on this machine. Sign-off was not
 run on this build.
+
+Later, ``da280c2`` put the sorted list into one procedure, ``kit_cell_libraries`` in ``flow/kit.tcl``, which
+every session that read the kit's cell libraries now calls. It was not built to a layout. On r26's build the
+lists that it gives at SS, TT and FF, and the fast and slow lists of both levels' layout sessions, were the
+same as before it; the four flat timing sessions gave the same slack and arrival files; the hand-off timing
+sessions in ``func`` at SS and FF gave the same slack files; and the channel's hand-off constraints were the
+same byte for byte.
