@@ -89,7 +89,7 @@ Both resets are active low and may be asserted and released at any time, asynchr
 
 - ``core_rst_n`` lasts at least 32 ``clk_core`` cycles and ``ring_rst_n`` at least 8 ``clk_ring`` cycles.
 - For a joint reset, which also returns the tag epoch to 0, ``ring_rst_n`` must fall at least 4 ``clk_ring`` cycles before ``core_rst_n`` rises.
-- Each reset acts through a synchronizer, so the ready outputs fall within 5 ``clk_core`` cycles after ``core_rst_n`` falls and rise 5 cycles after it rises. A beat taken between the fall of ``core_rst_n`` and the fall of its ready is lost with the rest of the core state.
+- Each reset acts through a synchronizer, so the ready outputs fall within 5 ``clk_core`` cycles after ``core_rst_n`` falls and rise at most 6 ``clk_core`` cycles after it rises. A beat taken between the fall of ``core_rst_n`` and the fall of its ready is lost with the rest of the core state.
 - Words on ``ring_in`` are taken from 4 ``clk_ring`` cycles after ``ring_rst_n`` rises.
 
 Scan

@@ -125,7 +125,7 @@ A virtual address selects window ``va[47:43]`` and an offset ``va[42:0]`` inside
    * - 106:64
      - window length in bytes
    * - 126:107
-     - reserved
+     - reserved, stored and returned by ``WIN_READ``
    * - 127
      - valid
 
@@ -150,7 +150,7 @@ A descriptor that breaks a rule is rejected. It issues no reads, counts in ``REJ
 Read requests
 -------------
 
-Every chunk is read from all four hosts with one 256 B read each. The chunk goes to channel ``n mod 4``, where ``n`` counts chunks since the core reset, and takes a free slot of the 32 in that channel. Every host is asked for the chunks in chunk order, and the generation bit of a slot's first use after a core reset is 1. The request generator holds host ``h``'s reads back by ``4h`` cycles against host 0's, so that at full rate hosts 0 to 3 are on four consecutive chunks, which lie in four different channels. Each channel then sees its chunk's four hosts arrive at a different phase, and the channels' free read cycles fall at different times. Translation takes about 13 cycles a descriptor, so descriptors of fewer than four chunks cannot hold the full rate. Clearing ``CTRL`` bit 0 stops only the taking of new descriptors: a descriptor already taken is issued to the end.
+Every chunk is read from all four hosts with one 256 B read each. The chunk goes to channel ``n mod 4``, where ``n`` counts chunks since the core reset, and takes a free slot of the 32 in that channel. The generation bit of a slot's first use after a core reset is 1. A chunk's four reads are queued together, and host ``h``'s read leaves in chunk order when its port is ready, at least ``4h`` cycles after it was queued. At full rate this puts hosts 0 to 3 on four consecutive chunks, which lie in four different channels. Each channel then sees its chunk's four hosts arrive at a different phase, and the channels' free read cycles fall at different times. Translation takes about 13 cycles a descriptor, so descriptors of fewer than four chunks cannot hold the full rate. Clearing ``CTRL`` bit 0 stops only the taking of new descriptors: a descriptor already taken is issued to the end.
 
 .. list-table:: Read request header (``rq{h}_header``)
    :header-rows: 1
@@ -230,7 +230,7 @@ The west station places each beat from its own completion alone. The first byte 
 
 The switch must keep three rules. The beats of one completion follow each other on a port with no other completion between them. The completions of one split read arrive in address order. A read gets at most one unsuccessful completion, and it covers exactly the rest of the read's Byte Count.
 
-A beat starts a new completion when the previous completion's beats are all taken, when the fields of its header listed below differ from the previous beat's, when it is the first beat after a core reset, or when it is the first beat after the quarantine (see Resets). A successful completion is malformed, and all its beats are dropped and counted in ``DROP_COUNT``, when any of these holds:
+A beat starts a new completion when the previous completion's beats are all taken, when any field of the table above differs from the previous beat's, when it is the first beat after a core reset, or when it is the first beat after the quarantine (see Resets). A successful completion is malformed, and all its beats are dropped and counted in ``DROP_COUNT``, when any of these holds:
 
 - Type or Fmt is not as above, or a successful completion has no data
 - Byte Count is 0, over 256 or not a multiple of 64
@@ -243,9 +243,9 @@ Errors from the hosts
 ---------------------
 
 - A completion with data and EP set places its beats as usual. Those beats are poisoned: their writes leave with EP set, and their data is undefined.
-- A completion with unsuccessful status ends its request. The station makes one poisoned beat for each beat position from ``(256 - Byte Count)/64`` to 3, and counts it in ``UNSUCCESS_COUNT``. The slot is kept out of use after its release for at least ``CPL_TIMEOUT`` and at most 1.5 times ``CPL_TIMEOUT``, so that a late completion of the timed-out request can never land in a later use of the slot.
+- A completion with unsuccessful status ends its request. The station makes one poisoned beat for each beat position from ``(256 - Byte Count)/64`` to 3, and counts it in ``UNSUCCESS_COUNT``. The slot is kept out of use after its release for at least ``CPL_TIMEOUT`` and at most 1.5 times ``CPL_TIMEOUT``, so that a late completion of the timed-out request can never land in a later use of the slot. The cooling is timed against the live ``CPL_TIMEOUT``, as the quarantine is.
 - A lost completion is for the switch to time out. It must answer with an unsuccessful completion within the completion timeout, ``CPL_TIMEOUT``. The switch sends every successful completion once.
-- An unsuccessful completion must have no data, a Byte Count of 1 to 256 that is a multiple of 64, and the current epoch. Otherwise it is malformed, dropped and counted in ``DROP_COUNT`` only.
+- An unsuccessful completion must have Type ``01010``, no data, a Byte Count of 1 to 256 that is a multiple of 64, and the current epoch. Otherwise it is malformed, dropped and counted in ``DROP_COUNT`` only.
 - Where a descriptor breaks several reject rules, the lowest code is reported.
 
 Each beat position of a chunk is landed exactly once by each host, so a chunk always closes after sixteen landings, with only the affected beats poisoned.
@@ -323,9 +323,9 @@ The ring runs on ``clk_ring`` from ``ring_in`` through node 0 in the top, then n
    * - 31:30
      - command: ``01`` read, ``10`` write, ``11`` response
 
-Word 1 is the write data of a write request, and the read data of a response (0 for a write or an error). The addressed node takes its request off the ring and later sends its response, with the same node and address, in its place. A request for a node that does not exist comes back to ``ring_out`` unchanged. The ring master keeps one request outstanding at a time and sends the next only after the response. A response has its error bit set for an undefined address, for a push to a full queue, and for an access that meets a core reset.
+Word 1 is the write data of a write request, and the read data of a response (0 for a write or an error). The addressed node takes its request off the ring and later sends its response, with the same node and address, in its place. A request for a node that does not exist comes back to ``ring_out`` unchanged. The ring master keeps one request outstanding at a time and sends the next only after the response. A response has its error bit set for an undefined address, for a push to a full queue, and for some accesses that meet a core reset (see Resets).
 
-Registers are 32 bits and live in the core domain, so a ring reset alone keeps them. Counters wrap, and a core reset clears them. Writes to read-only registers are ignored without an error. Reads of write-only registers return 0. After a core reset the queue indices restart at 0.
+Registers are 32 bits and live in the core domain, so a ring reset alone keeps them. Bits that a register does not define read as 0, and writes to them are ignored. Counters wrap, and a core reset clears them. Writes to read-only registers are ignored without an error. Reads of write-only registers return 0. After a core reset the queue indices restart at 0.
 
 .. list-table:: Node 0 (top)
    :header-rows: 1
@@ -359,7 +359,7 @@ Registers are 32 bits and live in the core domain, so a ring reset alone keeps t
      - ``DESC_PUSH``
      - WO
      -
-     - any write appends the staged descriptor to the queue
+     - any write appends the staged descriptor to the queue, and the stage registers keep their contents
    * - 0x0C to 0x0F
      - ``WIN_STAGE0`` to ``3``
      - RW
@@ -472,7 +472,7 @@ Each reset is synchronized once in the top and reaches the channels through equa
      - Effect
    * - ``core_rst_n`` alone
      - 32 ``clk_core`` cycles
-     - Clears all core state: the descriptor queue becomes empty, descriptors in flight are dropped, every slot is freed, beats in the stations, crossbar, accumulator and egress are lost, counters and ``CTRL``, ``CPL_TIMEOUT``, ``ECC_INJECT`` and ``EGRESS_WAIT`` return to reset values. The epoch advances by one. A ring access that meets it gets an error response. Window contents stay.
+     - Clears all core state: the descriptor queue becomes empty, descriptors in flight are dropped, every slot is freed, beats in the stations, crossbar, accumulator and egress are lost, counters and ``CTRL``, ``CPL_TIMEOUT``, ``ECC_INJECT`` and ``EGRESS_WAIT`` return to reset values. The epoch advances by one. A ring access meets a core reset when ``core_rst_n`` is low at any time between the arrival of its request at the node and its response. It then gets an error response, or it is done once, before or after the reset, and answered without error. A write answered with an error may have acted before the reset. Window contents stay.
    * - ``ring_rst_n`` alone
      - 8 ``clk_ring`` cycles
      - Clears the ring's own logic. Words on the ring are lost and ``ring_in`` is ignored while it is asserted. A register access in progress on the core side completes and its response is dropped. DMA goes on.
@@ -480,11 +480,11 @@ Each reset is synchronized once in the top and reaches the channels through equa
      - both lengths, overlapping
      - As a core reset, except that the epoch returns to 0.
 
-After every core reset, power-up included, the request generator issues no read until ``CPL_TIMEOUT`` has passed (``STATUS`` bit 16), so that no completion from before the reset can match a new tag, even after a joint reset or four resets in quick succession. The quarantine is compared against the live register, so writing a smaller ``CPL_TIMEOUT`` ends a running quarantine sooner, and 0 ends it at once. Completions that arrive meanwhile are dropped and counted. Software that needs traffic soon after a reset writes a small ``CPL_TIMEOUT`` only when it knows that no read from before the reset is still outstanding.
+After every core reset, power-up included, the request generator issues no read until ``CPL_TIMEOUT`` has passed (``STATUS`` bit 16), so that no completion from before the reset can match a new tag, even after a joint reset or four resets in quick succession. The quarantine is compared against the live register, so writing a smaller ``CPL_TIMEOUT`` ends a running quarantine sooner, and 0 ends it at once. Completions that arrive meanwhile are dropped. Malformed beats and beats of another epoch are counted in node 0's ``DROP_COUNT``, and other beats in their channel's ``DROP_COUNT``, since no slot is open. Software that needs traffic soon after a reset writes a small ``CPL_TIMEOUT`` only when it knows that no read from before the reset is still outstanding.
 
 No port accepts a transfer while the logic behind it is in reset. Because the reset is synchronized, the ready outputs fall at most 5 ``clk_core`` cycles after ``core_rst_n`` falls, and a beat taken in those cycles is lost with the rest of the core state. They stay low while the reset is asserted and rise at most 6 ``clk_core`` cycles after ``core_rst_n`` rises. Words on ``ring_in`` are taken from 4 ``clk_ring`` cycles after ``ring_rst_n`` rises.
 
-A joint reset is seen as one only when ``ring_rst_n`` has been low for at least 4 ``clk_ring`` cycles before ``core_rst_n`` rises. Otherwise the pair acts as a core reset alone and advances the epoch.
+The pair acts as a joint reset when ``ring_rst_n`` has been low for at least 4 ``clk_ring`` cycles before ``core_rst_n`` rises. It acts as a core reset alone, and advances the epoch, when ``ring_rst_n`` falls after ``core_rst_n`` rises. In between, either can happen.
 
 ``CPL_TIMEOUT`` must cover the switch's own completion timeout plus the time a completion already sent needs to reach the west port. The epoch and generation checks then never decide a drop in normal use. They guard against a ``CPL_TIMEOUT`` set too short, and the testbench reaches them that way.
 

@@ -124,7 +124,7 @@ total, against the minimum of 8                                          6
 
 Each term is counted in full, which is conservative, since the synchronizer and the distribution delay the end of a reset as much as its start. The ready outputs rise 5 ``clk_core`` cycles after ``core_rst_n`` rises (synchronizer, distribution and the skid buffer's ready register), within the 6 that the interface allows.
 
-A joint reset clears the epoch only if the core side sees the ring reset before its own reset ends. The ring reset reaches the core side at most 3 ``clk_ring`` cycles and 3 ``clk_core`` cycles after its pin falls (15 ns), while the core reset can end as soon as 3 ``clk_core`` cycles after its pin rises (2.9 ns). So ``ring_rst_n`` must fall at least 12 ns before ``core_rst_n`` rises, which we round up to 4 ``clk_ring`` cycles, or the pair acts as a core reset alone and advances the epoch.
+A joint reset clears the epoch only if the core side sees the ring reset before its own reset ends. The ring reset reaches the core side at most 3 ``clk_ring`` cycles and 3 ``clk_core`` cycles after its pin falls (15 ns), while the core reset can end as soon as 3 ``clk_core`` cycles after its pin rises (2.9 ns). So ``ring_rst_n`` must fall at least 12 ns before ``core_rst_n`` rises, which we round up to 4 ``clk_ring`` cycles.
 
 Modes
 -----
