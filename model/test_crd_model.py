@@ -356,6 +356,14 @@ def test_core_reset():
     assert engine.epoch == 0
 
 
+def test_cpl_timeout_keeps_every_bit():
+    engine = m.Engine()
+    for value in (0x00010000, 0xFFFFFFFF):
+        engine.write(0, m.REG_CPL_TIMEOUT, value)
+        assert engine.read(0, m.REG_CPL_TIMEOUT).data == value
+        assert engine.read(0, m.REG_CPL_TIMEOUT).mask == 0xFFFFFFFF
+
+
 def test_ring_addressing():
     engine = m.Engine()
     assert engine.read(0, m.REG_ID).data == m.ID_TOP

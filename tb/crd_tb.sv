@@ -193,6 +193,7 @@ module crd_tb;
     epoch = joint ? 0 : (epoch + 1) % 4;
     cpl_timeout = 256;
     cpl_timeout_floor = 256;
+    quarantine_over = 0;
     slot_free_after.delete();
     stale_top = 0;
     stale_channel = '{default: 0};
@@ -357,16 +358,21 @@ module crd_tb;
     logic [31:0] reply1;
     bit          lost;
     word0 = ring_word(2'b10, node, address);
+
+    // A quarantine that has passed stays over when CPL_TIMEOUT is raised afterwards.
     if (node == 0 && address == 'h17) begin
-      cpl_timeout_floor = int'(data) < cpl_timeout ? int'(data) : cpl_timeout;
+      if (!core_reset_low && cycle - core_rise_cycle >= 256 * cpl_timeout) begin
+        quarantine_over = 1;
+      end
+      cpl_timeout_floor = longint'(data) < cpl_timeout ? longint'(data) : cpl_timeout;
     end
     ring_access(word0, data, 0, reply0, reply1, lost);
     if (!response_ok(word0, reply0, reply1, lost, argument[0], argument[1], 1)) begin
       return;
     end
     if (node == 0 && address == 'h17 && !argument[0]) begin
-      cpl_timeout = int'(data);
-      cpl_timeout_floor = int'(data);
+      cpl_timeout = longint'(data);
+      cpl_timeout_floor = longint'(data);
     end
     if (node == 0 && address == 'h08 && !argument[0]) begin
       if (pushes >= desc_count) begin
@@ -613,6 +619,7 @@ module crd_tb;
 
     if (window_first != 0) begin
       real lowest;
+      string slowest;
       longint cycles;
       if (window_start_cycle < 0 || window_end_cycle <= window_start_cycle) begin
         fail("the throughput window was never closed");
@@ -627,12 +634,19 @@ module crd_tb;
         outbound = 64.0 * (window_east[1][host] - window_east[0][host]) / (cycles * core_period);
         note($sformatf("host %0d: %0.2f GB/s in, %0.2f GB/s out over %0d cycles", host, inbound,
                        outbound, cycles));
-        lowest = inbound < lowest ? inbound : lowest;
-        lowest = outbound < lowest ? outbound : lowest;
+        if (inbound < lowest) begin
+          lowest = inbound;
+          slowest = $sformatf("host %0d in", host);
+        end
+        if (outbound < lowest) begin
+          lowest = outbound;
+          slowest = $sformatf("host %0d out", host);
+        end
       end
       note($sformatf("FIGURE host_gbps %0.2f", lowest));
 
-      // Every west port must take a beat in every cycle of the window.
+      // Every west port must take a beat in every cycle of the window. A case judged by its
+      // rate only reports the cycles that a port missed.
       for (int host = 0; host < HOSTS; host++) begin
         int    missed = 0;
         int    starved = 0;
@@ -647,9 +661,26 @@ module crd_tb;
             starved += int'(idle_ready[host][index]);
           end
         end
-        if (missed > 0) begin
+        if (judge_rate) begin
+          note($sformatf("west port %0d took no beat in %0d cycles of the steady window (%0d with cpl_ready low, %0d with nothing to send)",
+                         host, missed, missed - starved, starved));
+        end else if (missed > 0) begin
           fail($sformatf("west port %0d took no beat in %0d cycles of the steady window, first at cycle %s (%0d with cpl_ready low, %0d with nothing to send)",
                          host, missed, first, missed - starved, starved));
+        end
+      end
+      if (judge_rate && lowest < HOST_RATE_FLOOR) begin
+        fail($sformatf("%s moved %0.2f GB/s in the steady window, below %0.1f GB/s", slowest,
+                       lowest, HOST_RATE_FLOOR));
+      end
+    end
+
+    if (reorder_unplanned || shuffle_due) begin
+      for (int host = 0; host < HOSTS; host++) begin
+        note($sformatf("host %0d sent %0d completions ahead of an older read's", host,
+                       sent_ahead[host]));
+        if (shuffle_due && sent_ahead[host] == 0) begin
+          fail($sformatf("host %0d sent every completion in read order under +shuffle", host));
         end
       end
     end
@@ -820,6 +851,7 @@ module crd_tb;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     measure_latency = test_name == "latency";
     reorder_unplanned = $test$plusargs("reorder");
+    shuffle_due = $test$plusargs("shuffle");
 
     if (test_name == "reset_sweep") begin
       loaded = 1;

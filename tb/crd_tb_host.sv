@@ -120,9 +120,9 @@ module crd_tb_host #(
       item.position = 0;
       item.due = cycle + latency_low[HOST]
                  + random_below(HOST, latency_high[HOST] - latency_low[HOST] + 1);
-      // Unplanned completions keep request order unless +reorder is given, as
-      // a host does whose latency varies but which answers in order.
-      if (!reorder_unplanned && item.due < last_unplanned_due) begin
+      // Unplanned completions keep request order unless +reorder or +shuffle is given,
+      // as a host does whose latency varies but which answers in order.
+      if (!reorder_unplanned && !shuffle_due && item.due < last_unplanned_due) begin
         item.due = last_unplanned_due;
       end
       last_unplanned_due = item.due;
@@ -154,7 +154,7 @@ module crd_tb_host #(
       fail($sformatf("host %0d read tag %h has epoch %0d, current epoch is %0d",
                      HOST, tag, tag[9:8], epoch));
     end
-    if (!core_reset_low && cycle - core_rise_cycle < 256 * longint'(cpl_timeout_floor)) begin
+    if (!core_reset_low && !quarantine_over && cycle - core_rise_cycle < 256 * cpl_timeout_floor) begin
       fail($sformatf("host %0d read %h left %0d cycles after the core reset, inside the quarantine of %0d",
                      HOST, address, cycle - core_rise_cycle, 256 * cpl_timeout_floor));
     end
@@ -239,7 +239,7 @@ module crd_tb_host #(
         last_landing[current.read] = cycle;
         last_landing_host[current.read] = HOST;
         if (landing_count[current.read] == 16 && unsuccessful_read.exists(current.read)) begin
-          slot_free_after[int'(tag[6:0])] = cycle + 256 * longint'(cpl_timeout);
+          slot_free_after[int'(tag[6:0])] = cycle + 256 * cpl_timeout;
         end
       end
     end
@@ -337,8 +337,10 @@ module crd_tb_host #(
     return item.due;
   endfunction
 
+  // With +shuffle any due completion may go next, drawn from the host's own stream.
   function automatic bit pick_next();
     int best = -1;
+    int due [$];
     foreach (waiting[index]) begin
       completion_t item;
       item = waiting[index];
@@ -351,12 +353,22 @@ module crd_tb_host #(
       if (first_cycle(item) > cycle) begin
         continue;
       end
+      due.push_back(index);
       if (best < 0 || first_cycle(item) < first_cycle(waiting[best])) begin
         best = index;
       end
     end
     if (best < 0) begin
       return 0;
+    end
+    if (shuffle_due) begin
+      best = due[random_below(HOST, due.size())];
+    end
+    foreach (waiting[index]) begin
+      if (waiting[index].read_cycle < waiting[best].read_cycle) begin
+        sent_ahead[HOST]++;
+        break;
+      end
     end
     current = waiting[best];
     current.planned = first_cycle(current);

@@ -11,6 +11,7 @@ package crd_tb_pkg;
   localparam int RING_TAKE = 4;
   localparam int LATENCY_BOUND = 20;
   localparam int RING_TIMEOUT = 400;        // clk_ring cycles for one response
+  localparam real HOST_RATE_FLOOR = 67.0;   // GB/s in and out at every host
   localparam int FORMAT_VERSION = 2;
 
   // CASE FILES
@@ -44,6 +45,8 @@ package crd_tb_pkg;
   bit     deliver_stale;
   bit     distance_report;
   bit     reorder_unplanned;
+  bit     shuffle_due;
+  bit     judge_rate;
   int     window_first;
   int     window_last;
   longint case_timeout;
@@ -63,8 +66,9 @@ package crd_tb_pkg;
   longint core_rise_cycle;
   int     core_resets;                      // after the first one
   int     epoch;
-  int     cpl_timeout = 256;
-  int     cpl_timeout_floor = 256;          // lower of old and new while a write is in flight
+  longint cpl_timeout = 256;
+  longint cpl_timeout_floor = 256;          // lower of old and new while a write is in flight
+  bit     quarantine_over;
 
   // READS AND COMPLETIONS
   logic [9:0] read_tag [int];
@@ -81,6 +85,7 @@ package crd_tb_pkg;
   bit         unsuccessful_read [int];
   longint     slot_free_after [int];        // channel * 32 + slot
   bit         host_mid [HOSTS];             // a completion is part sent
+  int         sent_ahead [HOSTS];           // completions sent before an older read's
   int         west_taken [HOSTS];
   int         stale_top;
   int         stale_channel [CHANNELS];
@@ -249,6 +254,7 @@ package crd_tb_pkg;
     end
     deliver_stale = case_words[15][0];
     distance_report = case_words[15][1];
+    judge_rate = case_words[15][2];
     window_first = int'(case_words[16]);
     window_last = int'(case_words[17]);
     case_timeout = longint'(case_words[18]);

@@ -123,6 +123,7 @@ class Case:
         self.stalls = []
         self.deliver_stale = False
         self.distance_report = False
+        self.judge_rate = False
         self.window_beats = (0, 0)
         self.timeout = 200000
         self.data_source = None
@@ -148,6 +149,12 @@ class Case:
         self.op(OP_READ, node, address, expect.data, expect.mask,
                 int(expect.error) | int(expect.returned) << 1 | expect.stale << 8)
         return expect
+
+    def read_in_quarantine(self):
+        """STATUS with bit 16 set, which the model leaves out because it has no time."""
+        expect = self.engine.read(m.NODE_TOP, m.REG_STATUS)
+        self.op(OP_READ, m.NODE_TOP, m.REG_STATUS, expect.data | m.STATUS_QUARANTINE,
+                expect.mask | m.STATUS_QUARANTINE, 0)
 
     def poll(self, node, address, data, mask, timeout):
         self.op(OP_POLL, node, address, data, mask, timeout)
@@ -340,7 +347,8 @@ class Case:
         params = [FORMAT_VERSION, self.seed] + [len(lists[k][1]) for k in lists]
         for low, high, rq, wr, gap in self.hosts:
             params.append(low | high << 16 | rq << 32 | wr << 40 | gap << 48)
-        params += [int(self.deliver_stale) | int(self.distance_report) << 1,
+        params += [int(self.deliver_stale) | int(self.distance_report) << 1
+                   | int(self.judge_rate) << 2,
                    self.window_beats[0], self.window_beats[1],
                    self.timeout]
         write_hex(folder / "case.hex", 64, params, end=False)
@@ -374,6 +382,7 @@ def virtual(window, offset):
 
 SOURCE_WINDOW = 3
 DESTINATION_WINDOW = 17
+RATE_CHUNKS = 400
 
 
 def case_workload():
@@ -397,6 +406,63 @@ def case_workload():
     total = 4 * m.BEATS * chunks
     case.window_beats = (total // 6, total - total // 6)
     return case
+
+
+def case_rate(name, seed, latencies, chunks=RATE_CHUNKS, split=False):
+    """The workload's traffic with fixed or narrow host latencies, judged by its rate."""
+    case = Case(name, seed)
+    case.hosts = [(low, high, 0, 0, 0) for low, high in latencies]
+    case.judge_rate = True
+    pool = exact_values(case.rng, (m.HOSTS, m.BEATS * chunks, m.VALUES))
+    case.data_source = lambda record, beats: pool
+
+    case.start()
+    case.standard_windows((SOURCE_WINDOW, DESTINATION_WINDOW))
+    records = [case.push(virtual(SOURCE_WINDOW, index << 18),
+                         virtual(DESTINATION_WINDOW, index << 18), chunks)
+               for index in range(4)]
+    case.write(m.NODE_TOP, m.REG_CTRL, 1)
+
+    # Every piece of a split read is due at the host's latency, so the host's own order
+    # decides which goes first.
+    if split:
+        for record in records:
+            for chunk in range(chunks):
+                for host in range(m.HOSTS):
+                    pieces = split_plan(case.rng, latencies[host][0], latencies[host][0] + 1)
+                    case.engine.plan(record, chunk, host, pieces)
+
+    case.poll_done(4)
+    case.final_counters()
+    case.end()
+
+    total = 4 * m.BEATS * chunks
+    case.window_beats = (total // 6, total - total // 6)
+    return case
+
+
+def case_rate_skew5():
+    return case_rate("rate_skew5", 21, [(150, 150)] * 3 + [(155, 155)])
+
+
+def case_rate_skew7():
+    return case_rate("rate_skew7", 22, [(150, 150)] * 3 + [(157, 157)])
+
+
+def case_rate_late1():
+    return case_rate("rate_late1", 23, [(150, 150), (159, 161), (150, 150), (150, 150)])
+
+
+def case_rate_jitter():
+    return case_rate("rate_jitter", 24, [(148, 152)] * m.HOSTS)
+
+
+def case_rate_equal():
+    return case_rate("rate_equal", 25, [(150, 150)] * m.HOSTS)
+
+
+def case_rate_split():
+    return case_rate("rate_split", 26, [(150, 150)] * m.HOSTS, split=True)
 
 
 def case_latency():
@@ -843,16 +909,31 @@ def case_ring():
     case.hosts = [(100, 300, 0, 0, 0)] * m.HOSTS
     case.data_source = case.exact_source
 
+    # CPL_TIMEOUT WIDTH
+    # The power-up quarantine of 256 units is still running, and 0x10000 units hold it for
+    # 2^24 cycles, so it must still be active 300 cycles after the write.
+    case.write(m.NODE_TOP, m.REG_CPL_TIMEOUT, 0x00010000)
+    case.wait(300)
+    case.read_in_quarantine()
+    case.read(m.NODE_TOP, m.REG_CPL_TIMEOUT)
+    case.write(m.NODE_TOP, m.REG_CPL_TIMEOUT, 0xFFFFFFFF)
+    case.read(m.NODE_TOP, m.REG_CPL_TIMEOUT)
+
     # Every window starts 4 kB below a 16 MB boundary, so the reads and writes of the
     # first descriptor carry into address bit 24.
-    case.start()
     for host in range(m.HOSTS):
         for index in (SOURCE_WINDOW, DESTINATION_WINDOW):
             case.set_window(host, index, case.random_base() + 16 * MB - 0x1000, 16 * MB)
     case.set_window(1, 30, case.random_base() | 0xA5, 0x12345600)
     for index in range(2):
         case.push(virtual(SOURCE_WINDOW, index << 16), virtual(DESTINATION_WINDOW, index << 16), 48)
+
+    # The run bit is set while the quarantine is still held by the full register, so no
+    # read may leave until CPL_TIMEOUT is set small again.
     case.write(m.NODE_TOP, m.REG_CTRL, 1)
+    case.wait(300)
+    case.read_in_quarantine()
+    case.start()
 
     # IDENTITY AND ADDRESSING
     for node in range(5):
@@ -1061,7 +1142,8 @@ def case_resets():
 
 
 CASES = [case_workload, case_latency, case_reorder_split, case_errors, case_faults,
-         case_backpressure, case_distance, case_ring, case_resets]
+         case_backpressure, case_distance, case_ring, case_resets, case_rate_skew5,
+         case_rate_skew7, case_rate_late1, case_rate_jitter, case_rate_equal, case_rate_split]
 
 
 def main():
