@@ -6,7 +6,7 @@ module crd_request_gen (
   input  logic [1:0]   epoch,
   input  logic         quarantine_start,
   input  logic         run,
-  input  logic [15:0]  cpl_timeout,
+  input  logic [31:0]  cpl_timeout,
   input  logic         push_valid,
   input  logic [127:0] push_desc,
   output logic         push_done,
@@ -80,7 +80,7 @@ module crd_request_gen (
   logic         host_push;
   logic [255:0] host_data;
 
-  logic [23:0]  quarantine_count;
+  logic [39:0]  quarantine_count;
 
   // MEMORIES
   crd_sram_queue u_queue_low (
@@ -201,8 +201,8 @@ module crd_request_gen (
       quarantine_active <= 1'b1;
       quarantine_count <= '0;
     end else if (quarantine_active) begin
-      quarantine_count <= quarantine_count + 24'd1;
-      if (quarantine_count[23:8] >= cpl_timeout) begin
+      quarantine_count <= quarantine_count + 40'd1;
+      if (quarantine_count[39:8] >= cpl_timeout) begin
         quarantine_active <= 1'b0;
       end
     end

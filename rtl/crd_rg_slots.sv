@@ -2,7 +2,7 @@
 module crd_rg_slots (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [15:0] cpl_timeout,
+  input  logic [31:0] cpl_timeout,
   input  logic [1:0]  query_channel,
   output logic        slot_ready,
   output logic [4:0]  slot_choice,
@@ -16,7 +16,7 @@ module crd_rg_slots (
 
   logic [31:0] free_map [4];
   logic [31:0] generation [4];
-  logic [22:0] half_count;
+  logic [38:0] half_count;
   logic        tick;
   logic        slot_tick;                 // tick again, beside the slots
   logic [1:0]  following_channel;
@@ -30,11 +30,11 @@ module crd_rg_slots (
     if (!rst_n) begin
       half_count <= '0;
       tick <= 1'b0;
-    end else if (half_count[22:7] >= cpl_timeout) begin
+    end else if (half_count[38:7] >= cpl_timeout) begin
       half_count <= '0;
       tick <= 1'b1;
     end else begin
-      half_count <= half_count + 23'd1;
+      half_count <= half_count + 39'd1;
       tick <= 1'b0;
     end
   end

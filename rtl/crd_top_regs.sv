@@ -12,7 +12,7 @@ module crd_top_regs (
   output logic         reg_error,
 
   output logic         run,
-  output logic [15:0]  cpl_timeout,
+  output logic [31:0]  cpl_timeout,
   output logic         push_valid,
   output logic [127:0] push_desc,
   input  logic         push_done,
@@ -115,7 +115,7 @@ module crd_top_regs (
       ADDR_LAST_REJECT: read_value = {21'd0, last_reject};
       ADDR_DROP_COUNT: read_value = drop_count;
       ADDR_POISON_COUNT: read_value = poison_count;
-      ADDR_CPL_TIMEOUT: read_value = {16'd0, cpl_timeout};
+      ADDR_CPL_TIMEOUT: read_value = cpl_timeout;
       ADDR_UNSUCCESS_COUNT: read_value = unsuccess_count;
       default: begin
         for (int word = 0; word < 4; word++) begin
@@ -197,7 +197,7 @@ module crd_top_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 1'b0;
-      cpl_timeout <= 16'd256;
+      cpl_timeout <= 32'd256;
       desc_stage <= '0;
       win_stage <= '0;
     end else begin
@@ -206,7 +206,7 @@ module crd_top_regs (
       end
 
       if (plain_write & (reg_addr == ADDR_CPL_TIMEOUT)) begin
-        cpl_timeout <= reg_wdata[15:0];
+        cpl_timeout <= reg_wdata;
       end
 
       // Words are selected by constant slices, one compare each, rather than by a variable part-select.

@@ -161,7 +161,7 @@ module jamun_crd
   assign ring_out_data = ring_data[4];
 
   logic         run;
-  logic [15:0]  cpl_timeout;
+  logic [31:0]  cpl_timeout;
   logic         push_valid;
   logic [127:0] push_desc;
   logic         push_done;
