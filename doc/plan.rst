@@ -10,9 +10,11 @@ A chunk is 256 B of the buffer, sent as four 64 B beats. We follow one chunk thr
 
 #. The request generator pops a descriptor and translates it once for each host through the window table. The four translated destination bases wait in a 16-entry in-flight descriptor table until the descriptor's last write has left. For chunk ``n`` it picks channel ``n mod 4`` and a free slot there, sends the channel an allocation (slot, descriptor entry, chunk index) and queues one 256 B read for every host. Host ``h`` has its reads held back by ``4h`` cycles, so hosts of equal latency answer for four consecutive chunks, which sit in four different channels.
 #. Each west station takes completion beats into a two-entry skid buffer with a registered ready, so it takes one beat in every cycle. It checks the header and the epoch and places each beat by its own completion alone.
-#. The station hands its beats to the crossbar slice of its own channel. The slice keeps beats for that channel and passes the rest north or south on two lanes in each direction, on lane ``host[0]``. Every lane input is a two-entry skid buffer, so a hop costs one cycle and never halves the rate. Beside each of the five inputs a three-beat hold queue takes beats bound for the channel itself off the lane at once, so through traffic passes them while they wait for the accumulator.
+#. The station hands its beats to the crossbar slice of its own channel. The slice keeps beats for that channel and passes the rest north or south on two lanes in each direction, on lane ``host[0]``. Every lane input is a two-entry skid buffer, so a hop costs one cycle and never halves the rate. Beside each lane input a two-beat hold queue takes beats bound for the channel itself off the lane at once, so through traffic passes them while they wait for the accumulator. The station's beats are parted by destination as they enter the slice, into a four-beat hold queue and a three-beat queue for each direction. At a lane output the through beat always goes first, and the station's queue takes the lane in a cycle without one.
 
-We added the hold queues after the first simulation of the whole design (review finding 26). Station ``h`` reaches channel ``c`` after ``1 + |h - c|`` cycles, so no request stagger lets the four hosts' four-beat bursts land back to back at every channel, and each overlap cost a west port a cycle for good (51.8 GB/s). With three-beat queues the workload reaches 67.2 GB/s. Two beats were not enough with equal host latencies (63.3 GB/s). The queues cost about 8,300 registers a channel, 40% of its area, and the outline grew with them.
+We added the hold queues after the first simulation of the whole design (review finding 26). Station ``h`` reaches channel ``c`` after ``1 + |h - c|`` cycles, so no request stagger lets the four hosts' four-beat bursts land back to back at every channel, and each overlap cost a west port a cycle for good (51.8 GB/s). Three-beat queues at every input reached 67.2 GB/s with hosts that answer in request order at equal latency, and two beats were not enough there (63.3 GB/s).
+
+The station's queues came later (run r28). Stations 1 and 3 both send north on lane 1, and stations 0 and 2 both send south on lane 0. When two hosts' latencies differ, their bursts meet at the station's lane output, and the station, which then had one skid buffer for all its beats, lost a cycle in every such meeting, 59.8 GB/s with host 3 answering 5 cycles late. With through traffic first, every wait for a shared lane falls on one station queue, and the station's other beats pass it. The station catches up in the cycles that its other destinations leave free. Two-beat hold queues at the lane inputs then hold the rate again with equal latencies, which pays for the station's queues: a channel holds 26 buffered beats against 25 before.
 #. The accumulator adds the beat into entry ``{slot, beat}``. Its 128 entries of 576 bits sit in nine 1R1W 128x64 SRAMs, eight for the data words and one for their eight check bytes. The first arrival at an entry is written without a read.
 #. The chunk table holds a landing bit for every host and beat, and for every slot the landing count, generation, closed and poison flags, descriptor entry and chunk index. A chunk is closed after the W stage of its sixteenth landing.
 #. The egress read takes a closed chunk's four beats into a four-beat egress buffer, in cycles without an accumulator read, corrects them and sends them east with their descriptor entry, chunk index and poison flag. A closed chunk that has waited ``EGRESS_WAIT`` cycles takes the read port ahead of updates. The slot is released when its fourth beat has left the channel.
@@ -368,12 +370,14 @@ Throughput
 
 A west or east port moves 64 B per cycle, 64 B x 1.05 GHz = 67.2 GB/s per host against a goal of 67 GB/s. The margin is 0.2 GB/s, one cycle in 336. The west ports, the channels' update rate, both SRAM ports and the east ports all run at 100%, with no spare cycle in steady state, so a cycle lost there is never made up.
 
+Every channel takes one beat per cycle, exactly a quarter of the west ports' traffic, so each channel's arrivals must keep to that rate within what its hold queues can take. Hosts that answer in request order keep to it at any fixed or varying latency. Hosts that send their due completions out of request order do not. With latencies drawn from 148 to 152 cycles and each completion sent at its own time, a channel's arrivals ran up to 16 beats ahead of its rate, and the block loses 6 to 26% of the rate in the out-of-order runs (run r28). Buffering alone does not close that gap, since queues of about twice the depth at every input still lost cycles in that run. Full rate with completions out of order needs more than one update a cycle in a channel, or chunks spread over the channels beat by beat, and neither is built.
+
 Verification
 ------------
 
 - A transaction-level Python model (``model/crd_model.py``) gives the expected writes of every test case, accepting the free summation order.
 - Two Murphi models run by ``make model``. ``chunk_protocol.m`` covers tags, generation, epoch, split, reordered, poisoned and unsuccessful completions, close, release, cooling, quarantine and core reset with 2 hosts, 2 slots and 2 beats. ``accumulator_pipeline.m`` covers the pipeline cycle by cycle with 3 hosts, 2 slots and 2 beats and forwarding at distances 1 to 5, where host ``h`` adds 2^h modulo 16 instead of an FP32 value. Neither model has the crossbar, the merge chain, ECC, descriptors or the ring.
 - A formal proof of the SEC-DED encoder and decoder over the three input classes above (``formal/secded.sby``, on smtbmc with z3). Its fault task runs the same proof on a broken decoder and must fail.
-- The top-level testbench, written from the interface, checks every write against the model. Its runs, named by ``+test=``, are ``workload`` (``FIGURE host_gbps``), ``latency`` (``FIGURE latency_cycles``), ``reorder_split``, ``errors``, ``faults``, ``backpressure``, ``distance``, ``ring``, ``resets`` and ``reset_sweep``. The Design review names the run that covers each of its findings.
+- The top-level testbench, written from the interface, checks every write against the model. Its runs, named by ``+test=``, are ``workload`` (``FIGURE host_gbps``), ``latency`` (``FIGURE latency_cycles``), ``reorder_split``, ``errors``, ``faults``, ``backpressure``, ``distance``, ``ring``, ``resets``, ``reset_sweep`` and the ``rate_*`` runs, which judge the rate with hosts of unequal latency and with completions out of order. The Design review names the run that covers each of its findings.
 - Sign-off runs the installed command on the channel and on the top. Our own scripts add flat timing across the hierarchy, a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.
 - Results stand in ``runs/``. This plan records none of them, and its figures are estimates until a run replaces them.

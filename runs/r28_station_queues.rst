@@ -1,0 +1,139 @@
+Run r28: the station's beats parted by destination in the crossbar slice
+========================================================================
+
+What was wrong
+--------------
+
+The bench's ``workload`` run has every host answer in request order at one latency, and the block reached
+67.2 GB/s there. With one host 5 cycles later than the others (``rate_skew5``) every west and east port moved
+8 beats in 9 cycles, 59.75 GB/s. A trace of the lane outputs in ``u_channel1`` showed the cause. Stations 1 and
+3 both send north on lane 1. With host 3 late, station 3's four beats for channel 0 reach channel 1's
+``up_out1`` in the same cycles as station 1's own four beats for channel 0, and the round robin gave each
+every other cycle. The station's single two-entry skid buffer then filled, its beats for the other
+directions waited behind the one for the busy lane, and ``cpl1_ready`` and ``cpl3_ready`` fell for a cycle.
+Since the west ports and the channels run at 100%, each such cycle is lost for good. Deeper hold queues alone
+(five and eight beats at every input, scratch builds) left the figure at 59.76.
+
+The change
+----------
+
+- The station's beats are parted by destination as they enter the slice, into a four-beat hold queue and a
+  three-beat queue for each direction (``crd_xbar_slice.sv``). The station's ready stays a register and asks
+  for room in all three, since the channel's port budgets leave no time for a ready that depends on the
+  incoming beat's channel.
+- At a lane output the through beat always goes first, so every wait for a shared lane falls on the
+  station's queue for that direction, and the station's other beats pass it.
+- The lane inputs' hold queues go from three beats to two. A channel then buffers 26 beats, against 25
+  before (station 2 + 3, lanes 4 x (2 + 3); now station 4 + 3 + 3, lanes 4 x (2 + 2)).
+- ``crd_hold_queue`` gains a ``next_valid`` output, which the lane arbiters read a cycle early.
+
+Choice of depths
+----------------
+
+Each row is a scratch build of the bench (``tb/run.sh`` sources with the crossbar slice changed), run on the
+committed ``rate_*`` cases. Figures are ``FIGURE host_gbps``, the lowest per-host rate, in GB/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station ready; lane hold / station hold / direction
+     - ``rate_skew5``
+     - ``rate_skew7``
+     - ``rate_late1``
+     - ``rate_late1 +reorder``
+     - ``rate_jitter``
+     - ``rate_jitter +reorder``
+     - ``rate_equal +shuffle``
+     - ``rate_split +shuffle``
+   * - before (38f14c9)
+     - 59.75
+     - 59.75
+     - 63.61
+     - 67.23
+     - 67.23
+     - 63.13
+     - 50.68
+     - 55.35
+   * - by destination, 2 / 3 / 3
+     - 67.23
+     - 67.23
+     - 67.23
+     - 67.23
+     - 67.23
+     - 63.62
+     - 48.61
+     - 56.31
+   * - by destination, 3 / 5 / 3
+     - 67.23
+     - 67.23
+     - 67.23
+     - 67.23
+     - 67.23
+     - 65.43
+     - 51.45
+     - 57.87
+   * - registered, 2 / 3 / 3
+     - 65.18
+     - 67.23
+     - 63.27
+     - 64.90
+     - 67.23
+     - 61.75
+     - 49.43
+     - 55.18
+   * - registered, 2 / 4 / 2
+     - 67.23
+     - 67.23
+     - 67.23
+     - 66.68
+     - 67.23
+     - 60.80
+     - 48.59
+     - 55.58
+   * - registered, 2 / 4 / 3 (built)
+     - 67.23
+     - 67.23
+     - 67.23
+     - 67.20
+     - 67.23
+     - 63.09
+     - 49.97
+     - 55.71
+
+A ready that depends on the
+beat's destination does better with completions out of order but cannot meet the port budgets (480 ps in and
+480 ps out of the channel for one path of 952 ps), so the built slice has the registered ready.
+
+Result
+------
+
+``make bench`` at the RTL of this change (build/tb): every run passes except three, which stay in as misses.
+
+==============================  ==========  =========================================================
+Run                             GB/s        Verdict
+==============================  ==========  =========================================================
+``workload``                    67.23       pass
+``rate_skew5``                  67.23       pass (59.75 before)
+``rate_skew7``                  67.23       pass (59.75 before)
+``rate_late1``                  67.23       pass (63.61 before)
+``rate_late1 +reorder``         67.20       pass
+``rate_jitter``                 67.23       pass
+``rate_jitter +reorder``        63.09       miss, below 67.0
+``rate_equal +shuffle``         49.97       miss
+``rate_split +shuffle``         55.71       miss
+==============================  ==========  =========================================================
+
+All other runs (``latency`` 14 cycles, ``reorder_split``, ``distance``, ``errors``, ``faults``,
+``backpressure`` twice, ``ring``, ``resets`` twice, ``reset_sweep``) pass as before.
+
+What is left
+------------
+
+With completions out of request order the block still misses the rate. In a scratch trace of the run with
+latencies drawn from 148 to 152 cycles and each completion sent at its own time (on an earlier, 192-chunk
+form of that case), a channel's arrivals ran up to 16 beats ahead of its one beat per cycle. A channel that
+falls behind never catches up, because its update rate has no spare cycle. In that case, queues of six
+beats at every lane input, eight at the station and six for each direction still gave 66.93 GB/s, under the
+goal, at about twice the buffer area. Full rate with completions out of order needs a channel that takes
+more than one update a cycle, or chunks spread over the channels beat by beat. Neither is built, and the
+three runs above are listed misses.
