@@ -40,10 +40,10 @@ south    none
 Pins alternate between the two layers of their edge, and a bus runs from bit 0 at the north or west end. The order along each edge is this:
 
 - West, north to south beside each channel ``h`` (101 um): ``cpl{h}_valid``, ``cpl{h}_ready``, the 96 header bits and the 512 data bits.
-- East, north to south in the 283 um below the request generator's SRAM stack (y = 291.5 down to 8.2 um): ``rq0`` to ``rq3``, each port's valid, ready and 128 header bits together, then the valid, ready and header bits of ``wr0`` to ``wr3``, grouped by port, then the 2,048 write data pins interleaved by bit (``wr0_data[0]``, ``wr1_data[0]``, ``wr2_data[0]``, ``wr3_data[0]``, ``wr0_data[1]`` and so on to ``wr3_data[511]``).
+- East, north to south in the 283 um below the request generator's SRAM stack (y = 291.5 down to 8.2 um): ``rq0`` to ``rq3``, each port's valid, ready and 128 header bits together, then ``wr0`` to ``wr3``, each port's valid, ready, 128 header bits and 512 data bits together.
 - North, west to east in the middle 129 um: ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``, ``clk_ring``, ``core_rst_n``, ``scan_en``, ``clk_core`` at the centre, ``scan_in``, ``scan_out``, ``ring_out_valid`` and ``ring_out_data``.
 
-The four write ports carry the same data in lockstep from one register, so the block keeps each data net short by putting the four pins of a bit side by side, within 0.28 um. The chip's routes to the four egress queues therefore leave the east edge interleaved and must be sorted by port outside the block.
+The four write ports carry the same data in lockstep from one register.
 
 The ingress pipelines of the switch belong beside the west edge, and the egress queues may sit across the die, which is what the port budgets below assume.
 

@@ -201,7 +201,7 @@ Channel north and south edges use M3 and M5, their west and east edges M4 and M6
 
 The channel's north and south pins follow the bit slices. A data slice holds bit k of all four north lanes (``dn_in0``, ``dn_in1``, ``up_out0``, ``up_out1``) side by side, for the 64 bits of its bank's word, so the crossbar's selects and the adder's operands meet without crossing the channel. Its M5 half is the channel's fullest layer, 128 pins on 541 tracks (24%). The middle slice holds the lane headers (13 bits a lane) with their valids and readies, the ring input and the control pins, 108 pins in all. Every south pin has the x and layer of its north partner (``dn_out0`` under ``dn_in0``, ``up_in0`` under ``up_out0``, ``ring_out`` under ``ring_in``), so every lane bit and ring bit crosses a gap straight.
 
-The top's east pins sit in the 283 um between the SRAM stack's 4 um pin keep-out and 2 um above the south band. Read requests come first, ``rq0`` to ``rq3`` with each port's pins together, in the northern 48 um. The write ports follow, first the valid, ready and header pins of ``wr0`` to ``wr3`` by port, then the 2,048 data pins interleaved by bit (``wr0_data[0]``, ``wr1_data[0]``, ``wr2_data[0]``, ``wr3_data[0]``, ``wr0_data[1]`` and so on). The four write ports carry the same data in lockstep from one register, so the four pins of a bit lie within 0.28 um and each data net stays short. Half of the east pins land on M6, 1,544 on 4,426 tracks (35%), which makes this the tightest edge.
+The top's east pins sit in the 283 um between the SRAM stack's 4 um pin keep-out and 2 um above the south band. Read requests come first, ``rq0`` to ``rq3`` with each port's pins together, in the northern 48 um. The write ports follow in station order, ``wr0`` to ``wr3``, each port's valid, ready, header and data pins together in about 59 um. Half of the east pins land on M6, 1,544 on 4,426 tracks (35%), which makes this the tightest edge.
 
 Routing cut
 ~~~~~~~~~~~
@@ -212,7 +212,7 @@ The crossbar lives in the channels because of the cut across the die's width. A 
 - The strips' own vertical tracks are 1,500 on M3, 1,125 on M5 and 843 on M7 across their 54 um, about 3,470 at 100%, before their own cells, the power grid and the SRAM stack take their part.
 - Inside the channels the four lanes run on the partition's M3 and M5, whose 11,471 tracks across 236 um leave them at 19%, and at 20% within a data slice. The top's part is a straight hop across each gap.
 - The egress chain carries one bus of about 560 wires at every cut of the east strip. Beside and over the SRAMs only M5 and M7 are free, 875 + 656 = 1,531 tracks across 42 um, so the chain uses 37% there before the power grid takes its part.
-- The write data leave one register in the east stations for four ports. With the pins grouped by port, the four pins of a bit would lie one port's span (642 pins, 59 um) apart, and 512 nets of about 180 um would run down the strip beside the egress chain. Interleaved by bit, the four pins of a bit lie within 0.28 um, and the nets add almost nothing to the strip's vertical tracks. In run r16 the interleaved order cut the east strip's overflow at the first global route from 25,622 to 1,712 tracks.
+- The write data leave one register in the east stations for four ports. With the ports in station order, the four pins of a bit lie one port's span (642 pins, 59 um) apart, so 512 nets of about 180 um run down the strip beside the egress chain. Across the write span the strip then carries about 560 chain wires, 512 data wires and the write headers on its vertical layers. At the flow's usual reserve of 20% of every layer for pin access and repair, the placed top's global route overflowed by 18,993 against 373 with the data pins interleaved by bit. The top's vertical layers (M3, M5 and M7) therefore keep back 10%, which took the overflow to 613 at the same stage (run r28).
 
 At full rate every station sends a quarter of its beats to each channel, so the beats per cycle that cross gap k southbound are (k + 1)(3 - k) / 4, and as many cross northbound.
 

@@ -81,22 +81,14 @@ for {set index 0} {$index < 4} {incr index} {
   place_on_slots $names $slots west $die_width $die_height
 }
 
-# Read requests, then posted writes, on the east edge below the SRAMs, in station order north to south.
-# The four write ports carry the same data in lockstep from one register, so their data pins are
-# interleaved by bit and each data net stays short. Grouped by port, the 512 nets each ran about 200 um
-# down the strip, and with the egress chain beside them the strip's vertical tracks overflowed.
+# Read requests, then posted writes, on the east edge below the SRAMs, each port's pins together and the
+# ports in station order north to south.
 set names {}
 for {set index 0} {$index < 4} {incr index} {
   lappend names {*}[ports_in_order [list rq${index}_valid rq${index}_ready rq${index}_header* rq${index}_data*]]
 }
 for {set index 0} {$index < 4} {incr index} {
-  lappend names {*}[ports_in_order [list wr${index}_valid wr${index}_ready wr${index}_header*]]
-}
-set data_width [llength [get_ports {wr0_data[*]}]]
-for {set bit 0} {$bit < $data_width} {incr bit} {
-  for {set index 0} {$index < 4} {incr index} {
-    lappend names {*}[ports_in_order [list "wr${index}_data\\\[$bit\\\]"]]
-  }
+  lappend names {*}[ports_in_order [list wr${index}_valid wr${index}_ready wr${index}_header* wr${index}_data*]]
 }
 set slots [edge_slots [llength $names] [expr {$sram_bottom - $sram_pin_keepout}] [expr {$band + $pin_corner_keepout}] $pin_layers_horizontal]
 place_on_slots $names $slots east $die_width $die_height

@@ -64,6 +64,10 @@ set hold_margin 10                    ;# ps
 
 # ROUTING
 set route_adjustment 0.20             ;# of every routing layer's tracks, kept back for pin access and repair
+# The east strip carries the egress chain and the write data, which reach the four write ports' pin groups,
+# lengthwise, so the vertical layers keep back less there (runs/r28_east_pins.rst).
+set vertical_layers {M3 M5 M7}
+set route_vertical_adjustment 0.10
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_repair_rounds 3             ;# of ripping up and routing again the nets that the router left faulty
 

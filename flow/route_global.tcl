@@ -5,6 +5,11 @@ open_stage cts.odb
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+if {[info exists route_vertical_adjustment]} {
+  foreach layer $vertical_layers {
+    set_global_routing_layer_adjustment $layer $route_vertical_adjustment
+  }
+}
 global_route -congestion_report_file $results/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $results/groute_before_repair.rpt

@@ -237,33 +237,16 @@ def check_top_pins(report, level, design):
         heights = [pin["place"][1] for name, pin in design["pins"].items() if name.startswith(prefix)]
         return (min(heights), max(heights)) if heights else None
 
-    # East edge, north to south (the specification's physical plan): each read request port in station
-    # order, then the write ports' valid, ready and header pins by port, then the write data pins
-    # interleaved by bit, wr0_data[0], wr1_data[0], wr2_data[0], wr3_data[0], wr0_data[1] and so on.
-    def is_data(name):
-        return re.match(r"wr\d_data\[", name) is not None
-
+    # East edge, north to south: the read request ports, then the write ports, each port's pins together and
+    # the ports in station order (the requirements' floorplan).
     groups = [f"rq{h}_" for h in range(4)] + [f"wr{h}_" for h in range(4)]
-    spans = []
-    for group in groups:
-        heights = [pin["place"][1] for name, pin in design["pins"].items()
-                   if name.startswith(group) and not is_data(name)]
-        spans.append((min(heights), max(heights)) if heights else None)
-    data = []
-    for name, pin in design["pins"].items():
-        found = re.match(r"wr(\d)_data\[(\d+)\]$", name)
-        if found:
-            data.append((-pin["place"][1], int(found.group(2)), int(found.group(1)), name))
-    by_height = [entry[3] for entry in sorted(data)]
-    by_plan = [entry[3] for entry in sorted(data, key=lambda entry: (entry[1], entry[2]))]
-    misplaced = [name for name, planned in zip(by_height, by_plan) if name != planned]
-    data_top = max((-entry[0] for entry in data), default=None)
-    ordered = (all(spans) and data and not misplaced
-               and all(spans[i][0] >= spans[i + 1][1] for i in range(len(spans) - 1))
-               and spans[-1][0] >= data_top)
+    spans = [span(group) for group in groups]
+    ordered = all(spans) and all(spans[i][0] > spans[i + 1][1] for i in range(len(spans) - 1))
+    overlaps = [f"{groups[i]}/{groups[i + 1]}" for i in range(len(spans) - 1)
+                if spans[i] and spans[i + 1] and spans[i][0] <= spans[i + 1][1]]
     report.check(ordered, level, "east order",
-                 "read requests, then write control by port, then write data interleaved by bit, north to south; "
-                 f"{len(data)} data pins, {len(misplaced)} out of order {misplaced[:3]}")
+                 "read request ports, then write ports, each port's pins together, in station order north to "
+                 f"south; {sum(1 for s in spans if s)} of 8 ports found, overlapping {overlaps[:3]}")
 
     clock = design["pins"].get("clk_core")
     centre = (design["die"][0] + design["die"][2]) / 2
