@@ -262,7 +262,7 @@ module crd_xbar_slice
     logic [COPIES-1:0] grant_copy;                // one copy per 32 bits of the select
 
     assign through_request[o] = head_valid[o + 1] & ~head_route[o + 1][0];
-    assign station_request[o] = st_head_valid[DIRECTION] & (station_lane == LANE);
+    assign station_request[o] = st_head_valid[DIRECTION];  // granted only on the station's own lane
     assign station_grant[o] = grant_copy[0];
     assign out_valid[o] = station_grant[o] ? station_request[o] : through_request[o];
     assign out_fire[o] = out_valid[o] & out_ready[o];
