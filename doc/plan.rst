@@ -370,7 +370,7 @@ Throughput
 
 A west or east port moves 64 B per cycle, 64 B x 1.05 GHz = 67.2 GB/s per host against a goal of 67 GB/s. The margin is 0.2 GB/s, one cycle in 336. The west ports, the channels' update rate, both SRAM ports and the east ports all run at 100%, with no spare cycle in steady state, so a cycle lost there is never made up.
 
-Every channel takes one beat per cycle, exactly a quarter of the west ports' traffic, so each channel's arrivals must keep to that rate within what its hold queues can take. Hosts that answer in request order keep to it at any fixed or varying latency. Hosts that send their due completions out of request order do not. With latencies drawn from 148 to 152 cycles and each completion sent at its own time, a channel's arrivals ran up to 16 beats ahead of its rate, and the block loses 6 to 26% of the rate in the out-of-order runs (run r28). Buffering alone does not close that gap, since queues of about twice the depth at every input still lost cycles in that run. Full rate with completions out of order needs more than one update a cycle in a channel, or chunks spread over the channels beat by beat, and neither is built.
+Every channel takes one beat per cycle, exactly a quarter of the west ports' traffic, so each channel's arrivals must keep to that rate within what its queues can take. Hosts that answer in request order keep to it. The rate runs and a sweep of 63 sets of fixed host latencies lost no cycle (run r28). In the sweep host 0 or host 3 answered up to 15 cycles after the others, or hosts 1 to 3 each up to 15 cycles after host 0. Hosts that send their due completions out of request order do not. With latencies drawn from 148 to 152 cycles and each completion sent at its own time, a channel's arrivals ran up to 16 beats ahead of its rate, and the block loses 6 to 26% of the rate in the out-of-order runs (run r28). The lead is bounded, so a large enough queue holds the rate, but it can gather on one input. A cycle model of the slice with the review's figures needed about 32 beats of shared queue in each channel, against 26 beats in 13 separate queues now (Design review, finding 32). That queue is not built, and the rate with completions out of order is an open miss.
 
 Verification
 ------------

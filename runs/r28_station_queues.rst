@@ -134,6 +134,22 @@ latencies drawn from 148 to 152 cycles and each completion sent at its own time 
 form of that case), a channel's arrivals ran up to 16 beats ahead of its one beat per cycle. A channel that
 falls behind never catches up, because its update rate has no spare cycle. In that case, queues of six
 beats at every lane input, eight at the station and six for each direction still gave 66.93 GB/s, under the
-goal, at about twice the buffer area. Full rate with completions out of order needs a channel that takes
-more than one update a cycle, or chunks spread over the channels beat by beat. Neither is built, and the
-three runs above are listed misses.
+goal, at about twice the buffer area, because the lead can gather on one input. Full rate with completions
+out of order needs a larger queue shared by a channel's inputs (below), a channel that takes more than one
+update a cycle, or chunks spread over the channels beat by beat. None is built, and the three runs above are
+listed misses.
+
+Sweep of host latencies
+-----------------------
+
+A review of the changed plan worked a cycle model of the slice and expected lost cycles when host 3 answers
+at 155 or 156 cycles, when host 0 is 3 to 5 cycles late, and for 1,110 of 4,096 offsets of hosts 1 to 3
+(for example hosts 1 and 2 at 157 and 158 cycles). The RTL of this change was run on scratch cases of 192
+chunks per descriptor (outside the tree, written with the same generator): host 3 and, in turn, host 0 at 0
+to 15 cycles later than the others (32 cases), hosts 0 and 3 at 150 with hosts 1 and 2 at 157 and 158, and
+30 random offsets of hosts 1 to 3 from 0 to 15 cycles. All 63 gave 67.23 GB/s. The sweep is not
+exhaustive, and it is not part of ``make bench``.
+
+The same review showed that the lead of a channel's arrivals is bounded when completions come out of order,
+so that a queue large enough holds the rate; its model held the rate with about 32 beats of shared queue in
+each channel. That queue is not built.
