@@ -11,7 +11,6 @@ module crd_hold_queue #(
   input  logic [HEAD_W-1:0] in_head,
   input  logic [BODY_W-1:0] in_body,
   output logic              out_valid,
-  output logic              next_valid,     // head valid in the next cycle
   input  logic              out_ready,
   output logic [HEAD_W-1:0] out_head,
   output logic [BODY_W-1:0] out_body
@@ -40,7 +39,6 @@ module crd_hold_queue #(
   end
 
   assign level = out_fire ? count - COUNT_W'(1) : count;
-  assign next_valid = count_next != '0;
 
   // Ready is held low through reset so that no beat is taken before the
   // count and the selects are cleared.

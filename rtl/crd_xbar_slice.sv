@@ -41,7 +41,7 @@ module crd_xbar_slice
   input  logic [4:0]                  local_pop
 );
 
-  // LANE INPUT SKID BUFFERS
+  // INPUT SKID BUFFERS
   // The header fields and the route, both worked out as a beat enters, sit in
   // a narrow buffer with a registered head beside the data. Both buffers see
   // the same handshake, so they stay in step, and the arbiters start from
@@ -49,30 +49,30 @@ module crd_xbar_slice
   localparam int HEADER_W = BEAT_W - DATA_W;
   localparam int ROUTE_W = 3;               // local, south, north
   localparam int HEAD_W = ROUTE_W + HEADER_W;
-  localparam int HOLD_DEPTH = 2;
-  localparam int STATION_HOLD_DEPTH = 4;
-  localparam int DIRECTION_DEPTH = 3;
+  localparam int HOLD_DEPTH = 3;
 
-  logic [4:1]                        in_valid;
-  logic [4:1]                        in_ready;
-  logic [4:1][BEAT_W-1:0]            in_beat;
-  logic [4:1]                        head_valid;
-  logic [4:1]                        head_ready;
-  logic [4:1][BEAT_W-1:0]            head_beat;
-  logic [4:1][ROUTE_W-1:0]           head_route;
-  logic [4:1]                        next_valid;
-  logic [4:1][ROUTE_W-1:0]           next_route;
-  logic [4:1]                        head_spill;
-  logic [4:1]                        spill_taken;
+  logic [4:0]                        in_valid;
+  logic [4:0]                        in_ready;
+  logic [4:0][BEAT_W-1:0]            in_beat;
+  logic [4:0]                        head_valid;
+  logic [4:0]                        head_ready;
+  logic [4:0][BEAT_W-1:0]            head_beat;
+  logic [4:0][ROUTE_W-1:0]           head_route;
+  logic [4:0]                        next_valid;
+  logic [4:0][ROUTE_W-1:0]           next_route;
+  logic [4:0]                        head_spill;
+  logic [4:0]                        spill_taken;
+  logic                              station_next_lane;
 
-  assign in_valid = {up_in1_valid, up_in0_valid, dn_in1_valid, dn_in0_valid};
-  assign in_beat = {up_in1_beat, up_in0_beat, dn_in1_beat, dn_in0_beat};
+  assign in_valid = {up_in1_valid, up_in0_valid, dn_in1_valid, dn_in0_valid, st_valid};
+  assign in_beat = {up_in1_beat, up_in0_beat, dn_in1_beat, dn_in0_beat, st_beat};
+  assign st_ready = in_ready[0];
   assign dn_in0_ready = in_ready[1];
   assign dn_in1_ready = in_ready[2];
   assign up_in0_ready = in_ready[3];
   assign up_in1_ready = in_ready[4];
 
-  for (genvar i = 1; i < 5; i++) begin : g_input
+  for (genvar i = 0; i < 5; i++) begin : g_input
     logic [1:0]         channel;
     logic [ROUTE_W-1:0] route;
     logic               direct;
@@ -85,8 +85,7 @@ module crd_xbar_slice
     // verilator lint_off UNUSEDSIGNAL
     logic               data_ready;         // same as in_ready
     logic               data_valid;         // same as head_valid
-    logic [HEAD_W-1:0]  next_head;          // only its route is read
-    logic               hold_next;
+    logic [HEAD_W-1:0]  next_head;          // only its route and lane are read
     // verilator lint_on UNUSEDSIGNAL
 
     assign channel = in_beat[i][BEAT_CHANNEL_LO +: 2];
@@ -124,6 +123,9 @@ module crd_xbar_slice
     );
 
     assign next_route[i] = next_head[HEADER_W +: ROUTE_W];
+    if (i == 0) begin : g_station
+      assign station_next_lane = next_head[BEAT_HOST_LO - DATA_W];
+    end
 
     crd_skid #(.WIDTH(DATA_W)) u_data (
       .clk       (clk),
@@ -140,7 +142,9 @@ module crd_xbar_slice
     // A local beat that waits at the skid head for the accumulator blocks the
     // through traffic behind it, and every such wait costs a west port one
     // cycle for good. Local beats therefore leave the lane for a queue of
-    // their own, and the skid head moves into it ahead of a new beat.
+    // their own, and the skid head moves into it ahead of a new beat. Two
+    // entries lose about 3% of the rate when host latencies are equal, so
+    // the queue holds three.
     assign hold_valid = head_spill[i] | (in_valid[i] & in_ready[i] & direct);
     assign hold_beat = head_spill[i] ? head_beat[i] : in_beat[i];
     assign hold_slot_select = SLOTS'(1) << hold_beat[BEAT_SLOT_LO +: 5];
@@ -157,90 +161,21 @@ module crd_xbar_slice
       .in_head   ({hold_slot_select, hold_beat[BEAT_W-1:DATA_W]}),
       .in_body   (hold_beat[DATA_W-1:0]),
       .out_valid (local_valid[i]),
-      .next_valid (hold_next),
       .out_ready (local_pop[i]),
       .out_head  ({local_slot_select[i], local_beat[i][BEAT_W-1:DATA_W]}),
       .out_body  (local_beat[i][DATA_W-1:0])
     );
   end
 
-  // STATION INPUT
-  // The station's beats are parted by destination as they enter, into a
-  // queue for each lane direction and the hold queue. Through traffic goes
-  // first at the lane outputs, so every wait for a shared lane falls on the
-  // station's queue for that direction. The station catches up in the cycles
-  // that its other destinations leave free, and its other beats never wait
-  // behind that queue. Every station beat carries the station's own host, so
-  // each direction feeds one lane. The ready stays a register, so it asks for
-  // room in all three queues.
-  logic [2:0]              st_route;        // local, south, north
-  logic                    st_fire;
-  logic                    st_hold_ready;
-  logic [1:0]              st_dir_ready;    // south, north
-  logic [1:0]              st_head_valid;
-  logic [1:0]              st_head_ready;
-  logic [1:0][BEAT_W-1:0]  st_head_beat;
-  logic [1:0]              st_next_valid;
-  logic                    station_lane;
-  logic [SLOTS-1:0]        st_slot_select;
-  // verilator lint_off UNUSEDSIGNAL
-  logic                    st_hold_next;
-  // verilator lint_on UNUSEDSIGNAL
-
-  assign st_route = {st_beat[BEAT_CHANNEL_LO +: 2] < channel_id, st_beat[BEAT_CHANNEL_LO +: 2] > channel_id,
-                     st_beat[BEAT_CHANNEL_LO +: 2] == channel_id};
-  assign st_ready = st_hold_ready & (&st_dir_ready);
-  assign st_fire = st_valid & st_ready;
-
-  for (genvar d = 0; d < 2; d++) begin : g_station
-    crd_hold_queue #(
-      .DEPTH  (DIRECTION_DEPTH),
-      .HEAD_W (HEADER_W),
-      .BODY_W (DATA_W)
-    ) u_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (st_fire & st_route[d + 1]),
-      .in_ready  (st_dir_ready[d]),
-      .in_head   (st_beat[BEAT_W-1:DATA_W]),
-      .in_body   (st_beat[DATA_W-1:0]),
-      .out_valid (st_head_valid[d]),
-      .next_valid (st_next_valid[d]),
-      .out_ready (st_head_ready[d]),
-      .out_head  (st_head_beat[d][BEAT_W-1:DATA_W]),
-      .out_body  (st_head_beat[d][DATA_W-1:0])
-    );
-  end
-
-  assign station_lane = channel_id[0];
-  assign st_slot_select = SLOTS'(1) << st_beat[BEAT_SLOT_LO +: 5];
-
-  crd_hold_queue #(
-    .DEPTH  (STATION_HOLD_DEPTH),
-    .HEAD_W (SLOTS + HEADER_W),
-    .BODY_W (DATA_W)
-  ) u_station_hold (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (st_fire & st_route[0]),
-    .in_ready  (st_hold_ready),
-    .in_head   ({st_slot_select, st_beat[BEAT_W-1:DATA_W]}),
-    .in_body   (st_beat[DATA_W-1:0]),
-    .out_valid (local_valid[0]),
-    .next_valid (st_hold_next),
-    .out_ready (local_pop[0]),
-    .out_head  ({local_slot_select[0], local_beat[0][BEAT_W-1:DATA_W]}),
-    .out_body  (local_beat[0][DATA_W-1:0])
-  );
-
   // LANE OUTPUT ARBITERS
   // Output o is dn_out0, dn_out1, up_out0, up_out1, and its through traffic
-  // comes from input o + 1. The station's queue takes the lane only in a
-  // cycle without a through beat, and a beat once presented is held until it
-  // is taken. The grant is worked out a cycle early from the heads that the
-  // buffers will show next, so the wide output select starts at a register.
+  // comes from input o + 1. A beat once presented is held until it is taken,
+  // and the round robin turns only on a transfer. The grant is worked out a
+  // cycle early from the heads that the buffers will show next, so the wide
+  // output select starts at a register.
   localparam int COPIES = (BEAT_W + 31) / 32;
 
+  logic                       station_lane;
   logic [3:0]                 out_valid;
   logic [3:0]                 out_ready;
   logic [3:0][BEAT_W-1:0]     out_beat;
@@ -250,11 +185,14 @@ module crd_xbar_slice
   logic [3:0]                 out_fire;
 
   assign out_ready = {up_out1_ready, up_out0_ready, dn_out1_ready, dn_out0_ready};
+  assign station_lane = head_beat[0][BEAT_HOST_LO];
 
   for (genvar o = 0; o < 4; o++) begin : g_output
     localparam logic LANE = (o % 2) == 1;
-    localparam int DIRECTION = (o < 2) ? 0 : 1;   // station queue: south or north
+    localparam int DIRECTION = (o < 2) ? 1 : 2;   // route bit: south or north
 
+    logic              prefer_station;
+    logic              prefer_next;
     logic              held_next;
     logic              station_next;
     logic              through_next;
@@ -262,24 +200,27 @@ module crd_xbar_slice
     logic [COPIES-1:0] grant_copy;                // one copy per 32 bits of the select
 
     assign through_request[o] = head_valid[o + 1] & ~head_route[o + 1][0];
-    assign station_request[o] = st_head_valid[DIRECTION];  // granted only on the station's own lane
+    assign station_request[o] = head_valid[0] & head_route[0][DIRECTION] & (station_lane == LANE);
     assign station_grant[o] = grant_copy[0];
     assign out_valid[o] = station_grant[o] ? station_request[o] : through_request[o];
     assign out_fire[o] = out_valid[o] & out_ready[o];
 
     for (genvar b = 0; b < BEAT_W; b++) begin : g_select
-      assign out_beat[o][b] = grant_copy[b / 32] ? st_head_beat[DIRECTION][b] : head_beat[o + 1][b];
+      assign out_beat[o][b] = grant_copy[b / 32] ? head_beat[0][b] : head_beat[o + 1][b];
     end
 
     assign through_next = next_valid[o + 1] & ~next_route[o + 1][0];
-    assign station_next = st_next_valid[DIRECTION] & (station_lane == LANE);
+    assign station_next = next_valid[0] & next_route[0][DIRECTION] & (station_next_lane == LANE);
     assign held_next = out_valid[o] & ~out_ready[o];
-    assign grant_next = held_next ? station_grant[o] : station_next & ~through_next;
+    assign prefer_next = out_fire[o] ? ~station_grant[o] : prefer_station;
+    assign grant_next = held_next ? station_grant[o] : station_next & (~through_next | prefer_next);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        prefer_station <= 1'b0;
         grant_copy <= '0;
       end else begin
+        prefer_station <= prefer_next;
         grant_copy <= {COPIES{grant_next}};
       end
     end
@@ -298,7 +239,7 @@ module crd_xbar_slice
   logic [3:0] station_taken;
 
   assign station_taken = out_fire & station_grant;
-  assign st_head_ready = {|station_taken[3:2], |station_taken[1:0]};
+  assign head_ready[0] = spill_taken[0] | (|station_taken);
 
   for (genvar i = 1; i < 5; i++) begin : g_pop
     assign head_ready[i] = spill_taken[i] | (out_fire[i - 1] & ~station_grant[i - 1]);
