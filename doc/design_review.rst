@@ -189,7 +189,7 @@ The sustained workload showed a fault of the architecture, so the change that an
 Findings from the rate runs and the east pins
 ---------------------------------------------
 
-The rate runs with hosts of unequal latency and with completions out of order, and the write ports put back in station order, changed the crossbar slice and the top's routing. The changed plan was reviewed again in the same way.
+The rate runs with hosts of unequal latency and with completions out of order, and the write ports put back in station order, were worked through the plan in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -203,26 +203,15 @@ The rate runs with hosts of unequal latency and with completions out of order, a
    * - 29
      - Host 3 answers 5 cycles after hosts 0 to 2. Its beats for channel 0 meet station 1's at channel 1's ``up_out1``, the round robin halves both, and station 1's one skid buffer holds back its beats for the other directions: 59.75 GB/s per host.
      - serious
-     - The station's beats are parted by destination into a hold queue and a queue for each direction, and through traffic goes first at every lane output. The lane inputs' hold queues go to two beats, so a channel buffers 26 beats against 25.
-     - testbench runs ``test=rate_skew5``, ``rate_skew7`` and ``rate_late1`` (67.23 GB/s, run r28)
+     - Open. Parting the station's beats by destination, with through traffic first at the lane outputs, held the rate in simulation, but the channel with it did not route, so it is not built.
+     - testbench runs ``test=rate_skew5``, ``rate_skew7`` and ``rate_late1``, which fail and are listed misses (run r28)
    * - 30
-     - Host 3 at 155 or 156 cycles: in a cycle model of the slice, its four through beats take ``up_out1`` while station 1 must hold four beats in a three-beat queue, and west port 1 loses a cycle in each meeting. Host 0 late by 3 to 5 cycles does the same to station 2's south queue.
-     - serious
-     - None. In the RTL, every lateness of host 3 and of host 0 from 0 to 15 cycles kept 67.23 GB/s.
-     - run r28: ``test=rate_skew5`` and a scratch sweep of 32 cases of 192 chunks, outside the tree
-   * - 31
-     - Hosts 1 and 2 at 157 and 158 cycles, hosts 0 and 3 at 150: in the cycle model, channel 0 receives 12 beats in 7 cycles and west port 3 loses 10 cycles. 1,110 of 4,096 offsets of hosts 1 to 3 lost cycles there.
-     - serious
-     - None. In the RTL this case and 30 random offsets of hosts 1 to 3 (0 to 15 cycles) kept 67.23 GB/s. The sweep was not exhaustive.
-     - run r28: a scratch sweep of 31 cases of 192 chunks, outside the tree
-   * - 32
-     - Completions out of request order: each channel's arrivals run up to 16 beats ahead of its rate, and the block moves 63.09, 49.97 and 55.71 GB/s in the three out-of-order runs. The lead is bounded, so a queue large enough holds the rate, and the cycle model held it with about 32 beats of shared queue in each channel.
+     - Completions out of request order: each channel's arrivals run up to 16 beats ahead of its rate, and the block moves 63.13, 50.68 and 55.35 GB/s in the three out-of-order runs. The lead is bounded, so a queue large enough holds the rate, and a cycle model of the slice held it with about 32 beats of queue shared by a channel's inputs.
      - serious
      - Open. A shared queue of that size is not built, and the requirement of 67 GB/s with completions out of order is not met.
      - testbench runs ``test=rate_jitter +reorder``, ``rate_equal +shuffle`` and ``rate_split +shuffle``, which fail and are listed misses
-   * - 33
+   * - 31
      - With the write ports in station order, the four pins of a data bit lie 176 um apart, and every cut of the east strip over the write span carries the egress chain, the write data and the write headers, about 1,400 wires. At the flow's 20% reserve the placed top's global route overflowed by 18,993.
      - serious
      - The top's vertical layers keep back 10% of their tracks, 2,281 tracks at that cut, so the cut runs at 60 to 65%. The global route then overflowed by 613 at the same stage.
      - run r28: the trial global routes and the routed top
-

@@ -495,7 +495,7 @@ The window table's contents, valid bits included, are undefined after power-up. 
 Performance
 -----------
 
-A channel retires one beat per cycle, so with steady traffic every west and east port moves one beat per cycle (67.2 GB/s per host at 1.05 GHz) when every host answers its reads in request order. When the switch sends due completions out of request order, the block falls short of that rate (6 to 26% less in the testbench's out-of-order runs), which is an open miss of the requirements. From the cycle in which the beat that completes a chunk is taken at a west port, to the cycle in which the chunk's first write beat has been taken at all four east ports, at most 20 ``clk_core`` cycles pass when there is no other traffic and the east ports are ready.
+A channel retires one beat per cycle, so with steady traffic every west and east port moves one beat per cycle (67.2 GB/s per host at 1.05 GHz) when every host answers its reads in request order at one latency. When one host answers a few cycles later than the others, or the switch sends due completions out of request order, the block falls short of that rate (5 to 25% less in the testbench's rate runs), which is an open miss of the requirements. From the cycle in which the beat that completes a chunk is taken at a west port, to the cycle in which the chunk's first write beat has been taken at all four east ports, at most 20 ``clk_core`` cycles pass when there is no other traffic and the east ports are ready.
 
 Channel partition ports
 -----------------------

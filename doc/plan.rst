@@ -10,11 +10,9 @@ A chunk is 256 B of the buffer, sent as four 64 B beats. We follow one chunk thr
 
 #. The request generator pops a descriptor and translates it once for each host through the window table. The four translated destination bases wait in a 16-entry in-flight descriptor table until the descriptor's last write has left. For chunk ``n`` it picks channel ``n mod 4`` and a free slot there, sends the channel an allocation (slot, descriptor entry, chunk index) and queues one 256 B read for every host. Host ``h`` has its reads held back by ``4h`` cycles, so hosts of equal latency answer for four consecutive chunks, which sit in four different channels.
 #. Each west station takes completion beats into a two-entry skid buffer with a registered ready, so it takes one beat in every cycle. It checks the header and the epoch and places each beat by its own completion alone.
-#. The station hands its beats to the crossbar slice of its own channel. The slice keeps beats for that channel and passes the rest north or south on two lanes in each direction, on lane ``host[0]``. Every lane input is a two-entry skid buffer, so a hop costs one cycle and never halves the rate. Beside each lane input a two-beat hold queue takes beats bound for the channel itself off the lane at once, so through traffic passes them while they wait for the accumulator. The station's beats are parted by destination as they enter the slice, into a four-beat hold queue and a three-beat queue for each direction. At a lane output the through beat always goes first, and the station's queue takes the lane in a cycle without one.
+#. The station hands its beats to the crossbar slice of its own channel. The slice keeps beats for that channel and passes the rest north or south on two lanes in each direction, on lane ``host[0]``. Every lane input is a two-entry skid buffer, so a hop costs one cycle and never halves the rate. Beside each of the five inputs a three-beat hold queue takes beats bound for the channel itself off the lane at once, so through traffic passes them while they wait for the accumulator.
 
-We added the hold queues after the first simulation of the whole design (review finding 26). Station ``h`` reaches channel ``c`` after ``1 + |h - c|`` cycles, so no request stagger lets the four hosts' four-beat bursts land back to back at every channel, and each overlap cost a west port a cycle for good (51.8 GB/s). Three-beat queues at every input reached 67.2 GB/s with hosts that answer in request order at equal latency, and two beats were not enough there (63.3 GB/s).
-
-The station's queues came later (run r28). Stations 1 and 3 both send north on lane 1, and stations 0 and 2 both send south on lane 0. When two hosts' latencies differ, their bursts meet at the station's lane output, and the station, which then had one skid buffer for all its beats, lost a cycle in every such meeting, 59.8 GB/s with host 3 answering 5 cycles late. With through traffic first, every wait for a shared lane falls on one station queue, and the station's other beats pass it. The station catches up in the cycles that its other destinations leave free. Two-beat hold queues at the lane inputs then hold the rate again with equal latencies, which pays for the station's queues: a channel holds 26 buffered beats against 25 before.
+We added the hold queues after the first simulation of the whole design (review finding 26). Station ``h`` reaches channel ``c`` after ``1 + |h - c|`` cycles, so no request stagger lets the four hosts' four-beat bursts land back to back at every channel, and each overlap cost a west port a cycle for good (51.8 GB/s). With three-beat queues the workload reaches 67.2 GB/s. Two beats were not enough with equal host latencies (63.3 GB/s). The queues cost about 8,300 registers a channel, 40% of its area, and the outline grew with them.
 #. The accumulator adds the beat into entry ``{slot, beat}``. Its 128 entries of 576 bits sit in nine 1R1W 128x64 SRAMs, eight for the data words and one for their eight check bytes. The first arrival at an entry is written without a read.
 #. The chunk table holds a landing bit for every host and beat, and for every slot the landing count, generation, closed and poison flags, descriptor entry and chunk index. A chunk is closed after the W stage of its sixteenth landing.
 #. The egress read takes a closed chunk's four beats into a four-beat egress buffer, in cycles without an accumulator read, corrects them and sends them east with their descriptor entry, chunk index and poison flag. A closed chunk that has waited ``EGRESS_WAIT`` cycles takes the read port ahead of updates. The slot is released when its fourth beat has left the channel.
@@ -370,7 +368,9 @@ Throughput
 
 A west or east port moves 64 B per cycle, 64 B x 1.05 GHz = 67.2 GB/s per host against a goal of 67 GB/s. The margin is 0.2 GB/s, one cycle in 336. The west ports, the channels' update rate, both SRAM ports and the east ports all run at 100%, with no spare cycle in steady state, so a cycle lost there is never made up.
 
-Every channel takes one beat per cycle, exactly a quarter of the west ports' traffic, so each channel's arrivals must keep to that rate within what its queues can take. Hosts that answer in request order keep to it. The rate runs and a sweep of 63 sets of fixed host latencies lost no cycle (run r28). In the sweep host 0 or host 3 answered up to 15 cycles after the others, or hosts 1 to 3 each up to 15 cycles after host 0. Hosts that send their due completions out of request order do not. With latencies drawn from 148 to 152 cycles and each completion sent at its own time, a channel's arrivals ran up to 16 beats ahead of its rate, and the block loses 6 to 26% of the rate in the out-of-order runs (run r28). The lead is bounded, so a large enough queue holds the rate, but it can gather on one input. A cycle model of the slice with the review's figures needed about 32 beats of shared queue in each channel, against 26 beats in 13 separate queues now (Design review, finding 32). That queue is not built, and the rate with completions out of order is an open miss.
+Every channel takes one beat per cycle, exactly a quarter of the west ports' traffic, so each channel's arrivals must keep to that rate within what its hold queues can take. The request stagger keeps to it only when every host answers in request order at one latency. With one host a few cycles later than the others, two stations' bursts meet at a shared lane output: stations 1 and 3 both send north on lane 1, and stations 0 and 2 both send south on lane 0. The station, which has one skid buffer for all its beats, then holds back its beats for the other directions, and the block moves 59.75 GB/s with host 3 five or seven cycles late and 63.61 GB/s with host 1 about ten cycles late (run r28). With completions sent out of request order, a channel's arrivals run up to 16 beats ahead of its rate, and the block moves 50.68 to 63.13 GB/s. Both are open misses of the requirements.
+
+We tried parting the station's beats by destination, into a hold queue and a queue for each direction, with through traffic first at the lane outputs and two-beat hold queues at the lane inputs. In simulation it held 67.2 GB/s with every set of in-order host latencies that was tried, but the channel with it did not route (run r28), so it is not built. With completions out of order a larger queue shared by a channel's inputs is needed as well, about 32 beats in a cycle model of the slice (Design review, finding 30).
 
 Verification
 ------------

@@ -1,5 +1,5 @@
-Run r28: the station's beats parted by destination in the crossbar slice
-========================================================================
+Run r28: the station's beats parted by destination in the crossbar slice (not built)
+====================================================================================
 
 What was wrong
 --------------
@@ -153,3 +153,30 @@ exhaustive, and it is not part of ``make bench``.
 The same review showed that the lead of a channel's arrivals is bounded when completions come out of order,
 so that a queue large enough holds the rate; its model held the rate with about 32 beats of shared queue in
 each channel. That queue is not built.
+
+Layout
+------
+
+The channel was laid out with the change (RTL at ``064ef9c``, after a fix that took ``channel_id`` off a
+path to the lane valids: the first global route had read -339 ps in shift mode from ``channel_id[0]`` to
+``dn_out1_valid``). It did not route.
+
+==========================================  ===================  ===================
+Figure                                      Before (38f14c9)     With the change
+==========================================  ===================  ===================
+synthesized area                            16,558 um2           16,709 um2
+placed area, utilization                    19,199 um2, 82%      19,442 um2, 83%
+placement-level global route overflow       6,582                8,933
+detailed route, first pass                  not recorded         5,729 violations
+detailed route, at the end                  0 (r26)              86,258 violations
+==========================================  ===================  ===================
+
+The placement-level figures come from a scratch global route of each placed channel with the flow's layers
+and adjustments. Most of the detailed route's violations lay in the northern third of the channel
+(y = 60 to 90 um), on M2 to M5. The global route's setup repair had been taken back at -76.6 ps, and the
+worst path left, -139.5 ps, ran from the ready of a lane input's hold queue to its 1,024 body registers
+through eight repair buffers. The repair and the buffers it added filled the rows there.
+
+The change was taken back (``fbc1584``), so the channel is the one signed off in r26, and the rate runs
+with a late host fail again as listed misses. A routable form would need the channel's area or its
+routing to give, which this run did not try.
