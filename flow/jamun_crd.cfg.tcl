@@ -55,7 +55,7 @@ set port_interfaces {
   east {wr*}
   ring {ring_*}
 }
-set port_register_window 15           ;# ps at the slow corner; the tree held them within 8 (r21)
+set port_register_window 30           ;# ps at the slow corner, sign-off's own bound; a west station register came 25.2 late (r28)
 
 # TIMING REPAIR
 # The HB delay cells are barred by the *xp* pattern above and freed for hold repair alone.
