@@ -289,7 +289,7 @@ Clock tree
 - Insertion delay is at most 650 ps, to balance with the stations outside. The channel's own tree takes about 300 ps for its 62,000 cells (the sign-off command's notes give that for 52,000 ASAP7 cells in LVT with a BUFx12 tree on M5), which leaves about 350 ps for the top's path from the centre of the north edge to the four channel clock pins.
 - Skew is at most 60 ps inside a partition and 120 ps across the block. The four channels are one hardened block, so the top must bring their clock pins within 120 - 60 = 60 ps of each other.
 - Scheduled offsets are outside these limits. Each one stands in the skew schedule with its reason and its measured arrival, and must land within 20 ps of plan after routing.
-- Port budgets count from each clock's mean register arrival, so the registers behind every interface are held within 15 ps of that mean at the slow corner. The tree script finds them by fan-out and fan-in from the ports, delays an early one on its own clock pin and stops on a late one. The trees of r20 and r21 held them within 10 ps without help.
+- Port budgets count from each clock's mean register arrival, so the registers behind every interface are held near that mean at the slow corner, within 15 ps in the channel and within sign-off's 30 ps at the top. The tree script finds them by fan-out and fan-in from the ports, delays an early one on its own clock pin and stops on a late one. The channel's trees hold them within 10 ps without help. The top's tree of r28 put one west station register 25.2 ps late, the others within 5 ps.
 - In ``shift`` the scan clock enters both clock pins of a channel, but the top brings them from two trees. Flat timing of r21 put each channel's ring registers from 4 ps before to 47 ps after its core registers (slow and fast corners, four channels). The layout flow closes every path between the channel's trees for ``clk_ring`` from 20 ps before to 60 ps after ``clk_core`` (``constraints/crd_channel.shift_window.sdc``, read after the shift constraints in every stage that times both modes), and the top must keep its channel pins inside that window, which flat hold in ``shift`` checks. Sign-off's shift constraints take the two pins in phase: its constraint check takes a source latency on a clock only, never on a port, and a second scan clock for the ring pin has no limit of its own in the specification.
 
 Timing margins

@@ -50,4 +50,4 @@ overlapping ['wr0_/wr1_', 'wr1_/wr2_', 'wr2_/wr3_']``), and on the station-order
 Result
 ------
 
-The full layout at these settings is reported in ``runs/r28_release.rst``.
+The full layout at these settings is reported in ``runs/r28_signoff.rst``.
