@@ -919,6 +919,11 @@ def case_ring():
     case.write(m.NODE_TOP, m.REG_CPL_TIMEOUT, 0xFFFFFFFF)
     case.read(m.NODE_TOP, m.REG_CPL_TIMEOUT)
 
+    # Each bit from 5 up holds the quarantine alone, so a timer that lost one of them would end it.
+    for bit in range(5, 32):
+        case.write(m.NODE_TOP, m.REG_CPL_TIMEOUT, 1 << bit)
+        case.read_in_quarantine()
+
     # Every window starts 4 kB below a 16 MB boundary, so the reads and writes of the
     # first descriptor carry into address bit 24.
     for host in range(m.HOSTS):
