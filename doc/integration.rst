@@ -3,7 +3,7 @@ Jamun-CRD integration notes
 
 Jamun-CRD is delivered as one hard block, ``jamun_crd``, with its four channel partitions inside. Its ports, registers and behaviour are given in the Jamun-CRD interface, and its design, floorplan and clocking in the Jamun-CRD plan.
 
-The figures below are those of release 1.0, run r26 (one ``make signoff`` from an empty build folder at ``8c5dbe9``). Its layouts are r25's byte for byte, so a figure marked r25 is r26's too.
+Each figure below names the run that made it. Run r28 built the present layouts at ``192e99c``. Release 1.0 is run r26 at ``8c5dbe9``, whose layouts are r25's byte for byte and whose channel r28 rebuilt with the same sign-off figures. The top of r26 and earlier had its write data pins interleaved by bit.
 
 Views
 -----
@@ -54,7 +54,7 @@ VDD and VSS come in on M8 (horizontal) and M9 (vertical) straps, 2.0 um wide, on
 
 The bumps that sign-off's drop analysis feeds from (``signoff/jamun_crd.toml``, written by ``scripts/bump_sources.py`` from the top's DEF) stand on the M9 straps every 30 um in both directions: VDD at x = 8.04 + 30 i um, VSS at x = 3.04 + 30 i um (i = 0 to 9), and both rails at y = 15.531 + 30 j um (j = 0 to 13), 140 feed points per rail.
 
-Sign-off's power from the sustained workload (``+test=workload``, its switching activity without cell delays, so glitches are left out) was 440.7 mW for the block at TT (run r26, the release run, the same as in r25, whose layouts it rebuilt byte for byte), 0.63 A per rail at 0.7 V, of which each channel took 93.8 mW in its own run. Sign-off's power cannot give the power of shift, since its simulation holds the scan inputs. An estimate stands in (``make handoff-shift-power``, ``flow/shift_power.tcl``, run on r25's hand-off at commit ``d4675db``): a standard timer reads the hand-off at TT with the shift constraints, every register's output changing on half of the 10 ns shift cycles as random patterns do, and carries that activity through the logic. It gives 95.2 mW for the block, 0.14 A per rail, of which each channel takes 20.2 to 20.7 mW; with every register held it gives 38.6 mW, of which 20.7 mW are the SRAMs, whose views charge their clock pins on every cycle whether enabled or not. Glitches are not counted. The drop in shift was not analysed; since the static drop grows linearly with the currents and every channel and the top draw under a quarter of their functional power in shift, it is expected under a quarter of the functional drop, but no analysis shows it. The static drop was 0.114% on VDD and 0.109% on VSS inside a channel (r25, against its 0.5% share) and 0.61% and 0.87% at the top with the channels' current (r25, against 1.5%).
+Sign-off's power from the sustained workload (``+test=workload``, its switching activity without cell delays, so glitches are left out) was 442.2 mW for the block at TT (run r28), 0.63 A per rail at 0.7 V, of which each channel took 93.8 mW in its own run. Sign-off's power cannot give the power of shift, since its simulation holds the scan inputs. An estimate stands in (``make handoff-shift-power``, ``flow/shift_power.tcl``, run on r25's hand-off at commit ``d4675db``): a standard timer reads the hand-off at TT with the shift constraints, every register's output changing on half of the 10 ns shift cycles as random patterns do, and carries that activity through the logic. It gives 95.2 mW for the block, 0.14 A per rail, of which each channel takes 20.2 to 20.7 mW; with every register held it gives 38.6 mW, of which 20.7 mW are the SRAMs, whose views charge their clock pins on every cycle whether enabled or not. Glitches are not counted. The drop in shift was not analysed; since the static drop grows linearly with the currents and every channel and the top draw under a quarter of their functional power in shift, it is expected under a quarter of the functional drop, but no analysis shows it. The static drop was 0.114% on VDD and 0.109% on VSS inside a channel (r25, against its 0.5% share) and 0.61% and 0.87% at the top with the channels' current (r25, against 1.5%).
 
 Each channel is a hardened partition whose supply pins are its own M6 straps, which the top's M7 straps cross and join by vias. In the channel's LEF each strap is written as a row of 5 um pins on the same metal, cut midway between the top's M7 straps, so that every M7 via lands inside one piece. The metal and the vias are the same as with whole straps. The drop analysis puts a block's current at the centre of each of its pin shapes, so whole straps fed each channel's 135 mA in on its centre line, where the top read 2.5% on VDD and 3.2% on VSS (r19), while the pieces spread it along the straps as the channel's M5 straps take it out (0.61% and 0.87%, r21). To compare, the top's grid was built with the whole-strap LEF and with the pieces, and the two via sets were listed and compared one by one: both had the same 325,463 vias at the same places. The LEF of the pieces is the abstract that the block is signed off with.
 
@@ -69,7 +69,7 @@ clk_ring   ``clk_ring``, asynchronous          4.0 ns    120 / 8 ps
 clk_scan   ``clk_core`` and ``clk_ring``       10 ns     120 / 8 ps
 =========  ==================================  ========  ===============
 
-The block's insertion delay is at most 650 ps, so that its port registers are clocked together with the stations outside. Port delays count from the clock's mean arrival at the top's own registers, which is 398.0 ps at SS and 250.4 ps at FF on ``clk_core``, and 406.3 ps and 253.9 ps on ``clk_ring`` (run r25, flat timing). The registers behind each interface lie within 15 ps of that mean. ``doc/clock_schedule.rst`` gives the insertion delay and skew of each partition and of the block, the scheduled offset of each check bank's ``wclk`` with its measured arrival, and these means; it is generated from the flat timing of the layouts it names. The hand-off constraints (``make handoff``) write each budget against a named reference register, with the mean at each corner as a comment.
+The block's insertion delay is at most 650 ps, so that its port registers are clocked together with the stations outside. Port delays count from the clock's mean arrival at the top's own registers, which is 363.5 ps at SS and 230.8 ps at FF on ``clk_core``, and 382.4 ps and 245.3 ps on ``clk_ring`` (run r28, flat timing). The registers behind each interface lie within 30 ps of that mean at the top and 15 ps in the channel; at the top's tree stage those behind the west ports lay from -4.8 to +25.2 ps, and those behind the east and ring ports within 5 ps. ``doc/clock_schedule.rst`` gives the insertion delay and skew of each partition and of the block, the scheduled offset of each check bank's ``wclk`` with its measured arrival, and these means; it is generated from the flat timing of the layouts it names. The hand-off constraints (``make handoff``) write each budget against a named reference register, with the mean at each corner as a comment.
 
 ==========================================  =============  ============
 Ports                                       Inside block   Left outside

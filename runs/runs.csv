@@ -41,3 +41,7 @@ r26,crd_channel,RTL frozen (0b6a5a5),"release run: one make -j2 signoff from an 
 r26-top,jamun_crd,top RTL after freeze (4c873de),"release run: one make -j2 signoff from an empty build folder at 8c5dbe9 with the release bars (SIGNOFF PASS); layout the same byte for byte as r25",15.3,0.0,4.0,not read,0,14748
 r27,crd_channel,RTL frozen (0b6a5a5),"libraries picked in sorted order (b1db7af): make route-top from an empty build folder; final.def and final.v the same byte for byte as r26; sign-off not run",2.5,0.0,11.3,not read,0,17447
 r27-top,jamun_crd,top RTL after freeze (4c873de),"libraries picked in sorted order (b1db7af): the same byte for byte as r26; flat timing the same as r26; sign-off not run",15.3,0.0,4.0,not read,0,14748
+r28a,crd_channel,station queues (064ef9c),"crossbar with the station's beats parted by destination (WNS at global route): detailed route left 5,729 violations in its first pass and 86,258 after three repair rounds; stopped and taken back",-139.5,,,"8,933 at placement (scratch global route)","86,258",
+r28p-top,jamun_crd,top RTL at e267698,"write ports in station order on the channel's placed views: placement and a scratch global route; 18,993 overflow at a 20% reserve, 613 with 10% on M3, M5 and M7",,,,"18,993 / 613",not routed,
+r28,crd_channel,RTL frozen (0b6a5a5),"built by make at 192e99c; whole sign-off with --record (SIGNOFF PASS); figures equal the committed record; area is sign-off's cell area",2.5,0.0,11.3,not read,0,17447
+r28-top,jamun_crd,top RTL at e267698,"write ports in station order, vertical layers at a 10% reserve, port window 30 ps; built by make at 192e99c, routed repair by the layout tool; whole sign-off with --record (SIGNOFF PASS)",12.2,0.0,5.1,"4,038 after the tree (global route)",0,14672

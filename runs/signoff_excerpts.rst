@@ -1,6 +1,90 @@
 Sign-off report excerpts
 ========================
 
+Run r28
+-------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` on the layouts built at ``192e99c``, 2026-12-27 (``runs/r28_signoff.rst``).
+Lines are cut at 200 characters and notes are left out.
+
+Channel, ``signoff run signoff/crd_channel.toml -j 6 --record``, 123 minutes::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 69 s
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  design       14 of 14 items passed, 75 s
+    PASS  grid         7 of 7 items passed, 91 s
+    PASS  structure    7 of 7 items passed, 97 s
+    PASS  macros       7 of 7 items passed, 188 s
+    PASS  crossings    8 of 8 items passed, 284 s
+    PASS  equiv        6 of 6 items passed, 722 s
+    PASS  lvs          7 of 7 items passed, 778 s
+    PASS  bench        16 of 16 items passed, 988 s
+    PASS  parasitics   3 of 3 items passed, 1254 s
+    PASS  electrical   13 of 13 items passed, 1254 s
+    PASS  corners      11 of 11 items passed, 1260 s
+    PASS  slack        36 of 36 items passed, 1261 s
+    PASS  rtl          7 of 7 items passed, 1904 s
+    PASS  coverage     3 of 3 items passed, 2075 s
+    PASS  power        4 of 4 items passed, 3016 s
+    PASS  ir           2 of 2 items passed, 3593 s
+    PASS  routing      5 of 5 items passed, 3992 s
+    PASS  drc          3 of 3 items passed, 4279 s
+    PASS  gatesim      24 of 24 items passed, 4410 s
+    PASS  mutants      2 of 2 items passed, 4718 s
+    PASS  exceptions   3 of 3 items passed, 7352 s
+    PASS  clocks       13 of 13 items passed, 7354 s
+    PASS  constrained  19 of 19 items passed, 7354 s
+    PASS  sdc          21 of 21 items passed, 7360 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17447 wire_length_um=1.0216e+06 power_mw=93.831 period_ns=0.952 setup_slac
+    SIGNOFF PASS crd_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Top, ``signoff run signoff/jamun_crd.toml -j 12 --record``, from 05:55 UTC.::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 58 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  placement    4 of 4 items passed, 88 s
+    PASS  design       14 of 14 items passed, 95 s
+    PASS  grid         7 of 7 items passed, 170 s
+    PASS  bench        16 of 16 items passed, 196 s
+    PASS  crossings    10 of 10 items passed, 224 s
+    PASS  coverage     3 of 3 items passed, 321 s
+    PASS  equiv        6 of 6 items passed, 666 s
+    PASS  gatesim      24 of 24 items passed, 718 s
+    PASS  macros       15 of 15 items passed, 718 s
+    PASS  parasitics   3 of 3 items passed, 1243 s
+    PASS  electrical   13 of 13 items passed, 1245 s
+    PASS  slack        36 of 36 items passed, 1269 s
+    PASS  power        4 of 4 items passed, 1271 s
+    PASS  corners      11 of 11 items passed, 1274 s
+    PASS  rtl          7 of 7 items passed, 1509 s
+    PASS  ir           2 of 2 items passed, 1729 s
+    PASS  lvs          7 of 7 items passed, 2369 s
+    PASS  mutants      2 of 2 items passed, 3916 s
+    PASS  drc          3 of 3 items passed, 4330 s
+    PASS  exceptions   3 of 3 items passed, 6262 s
+    PASS  clocks       13 of 13 items passed, 6264 s
+    PASS  constrained  19 of 19 items passed, 6265 s
+    PASS  sdc          21 of 21 items passed, 6271 s
+    PASS  routing      5 of 5 items passed, 6851 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=77294 die_area_um2=1.2613e+05 core_area_um2=1.2535e+05 cell_area_um2=14672 wire_length_um=9.8312e+05 power_mw=442.2 period_ns=0.952 s
+    SIGNOFF PASS jamun_crd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Release run r26
 ---------------
 
