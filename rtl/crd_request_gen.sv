@@ -39,7 +39,10 @@ module crd_request_gen (
   input  logic [3:0]   dst_lookup_desc,
   output logic [223:0] dst_lookup_base,
   input  logic         beat_done_valid,
-  input  logic [3:0]   beat_done_desc
+  input  logic [3:0]   beat_done_desc,
+  input  logic [3:0]   arrival_valid,
+  input  logic [15:0]  arrival_lead,
+  output logic         station3_pause
 );
 
   logic         queue_ce;
@@ -249,15 +252,29 @@ module crd_request_gen (
   );
 
   // HOST PORTS
-  // Host h holds each read back 4*h cycles (one chunk time per host). Hosts of equal latency then answer four different channels at once, and each channel starts its chunks at its own phase.
+  // Host h holds each read back 4*h cycles (one chunk time per host), so that hosts of equal latency answer
+  // four different channels at once. Host 3's hold-back follows its measured phase against host 1.
+  logic [3:0]  host3_hold_back;
+  logic [15:0] hold_back;
+
+  crd_rg_align u_align (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .arrival_valid (arrival_valid),
+    .arrival_lead  (arrival_lead),
+    .hold_back     (host3_hold_back),
+    .pause         (station3_pause)
+  );
+
+  assign hold_back = {host3_hold_back, 4'd8, 4'd4, 4'd0};
+
   for (genvar h = 0; h < 4; h++) begin : g_host
     logic [63:0] request;
 
-    crd_rg_host_queue #(
-      .DELAY (4 * h)
-    ) u_queue (
+    crd_rg_host_queue u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .hold_back (hold_back[4*h +: 4]),
       .push      (host_push),
       .push_data (host_data[64*h +: 64]),
       .space     (host_space[h]),

@@ -1,9 +1,8 @@
-// Read request queue of one host port, holding each entry back by a fixed delay.
-module crd_rg_host_queue #(
-  parameter int DELAY = 0                 // cycles an entry waits before it may leave
-) (
+// Read request queue of one host port, holding each entry back by a set number of cycles.
+module crd_rg_host_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [3:0]  hold_back,          // cycles an entry waits before it may leave
   input  logic        push,
   input  logic [63:0] push_data,          // {generation, channel, slot, address[63:8]}
   output logic        space,
@@ -18,39 +17,31 @@ module crd_rg_host_queue #(
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [3:0]  count;
-  logic [3:0]  ripe_count;                // stored entries whose delay has passed
-  logic [3:0]  ripe_kept;
-  logic [3:0]  ripe_loaded;
   logic [3:0]  count_kept;
   logic [3:0]  count_loaded;
-  logic        ripe_in;
+  logic [3:0]  age [DEPTH];               // cycles since the push, held at 15
+  logic        head_ripe;
   logic        load;
 
   assign space = (count != 4'(DEPTH));
-  assign load = (ripe_count != 4'd0) && (!out_valid || out_ready);
+  assign head_ripe = (count != 4'd0) && (age[read_pointer] >= hold_back);
+  assign load = head_ripe && (!out_valid || out_ready);
 
   // Both outcomes of the port are prepared, because its ready arrives late in the cycle.
-  assign ripe_kept = ripe_count + 4'(ripe_in);
-  assign ripe_loaded = ripe_kept - 4'd1;
   assign count_kept = count + 4'(push);
   assign count_loaded = count_kept - 4'd1;
 
-  // DELAY LINE
-  // Every entry waits the same time and entries leave in order. A line of push events therefore tells when the head is ripe.
-  if (DELAY == 0) begin : g_no_delay
-    assign ripe_in = push;
-  end else begin : g_delay
-    logic [DELAY-1:0] pending;
-
+  // AGES
+  // Entries leave in order, so only the head's age is compared. A change of the hold-back takes effect at the
+  // head at once: a shorter one lets the waiting entries go one per cycle.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_age
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pending <= '0;
-      end else begin
-        pending <= (pending << 1) | DELAY'(push);
+      if (push && write_pointer == 3'(e)) begin
+        age[e] <= 4'd0;
+      end else if (age[e] != 4'd15) begin
+        age[e] <= age[e] + 4'd1;
       end
     end
-
-    assign ripe_in = pending[DELAY-1];
   end
 
   // STORAGE
@@ -66,7 +57,6 @@ module crd_rg_host_queue #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      ripe_count <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 3'd1;
@@ -74,10 +64,8 @@ module crd_rg_host_queue #(
       if (load) begin
         read_pointer <= read_pointer + 3'd1;
         count <= count_loaded;
-        ripe_count <= ripe_loaded;
       end else begin
         count <= count_kept;
-        ripe_count <= ripe_kept;
       end
     end
   end

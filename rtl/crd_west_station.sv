@@ -20,6 +20,10 @@ module crd_west_station
   input  logic               st_ready,
   output logic [BEAT_W-1:0]  st_beat,
 
+  input  logic               pause,              // take no beat
+  output logic               arrival_valid,      // a data beat was taken
+  output logic [3:0]         arrival_lead,       // {channel, position} of it
+
   output logic               drop_pulse,
   output logic               unsuccess_valid,
   output logic [6:0]         unsuccess_slot      // {channel, slot}
@@ -124,11 +128,25 @@ module crd_west_station
   assign in_flags = {in_drop, ~in_successful, first_position, in_position, in_poison};
   assign in_data = in_successful ? cpl_data : 512'd0;
 
+  // A pause refuses beats at the port, which moves the host's stream by its length. Beats already taken go on.
+  logic pause_q;
+  logic skid_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pause_q <= 1'b0;
+    end else begin
+      pause_q <= pause;
+    end
+  end
+
+  assign cpl_ready = skid_ready & ~pause_q;
+
   crd_skid #(.WIDTH(ENTRY_W)) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (cpl_valid),
-    .in_ready  (cpl_ready),
+    .in_valid  (cpl_valid & ~pause_q),
+    .in_ready  (skid_ready),
     .in_data   ({in_flags, in_tag, in_data}),
     .out_valid (entry_valid),
     .out_ready (entry_ready),
@@ -185,6 +203,19 @@ module crd_west_station
     end else if (st_fire & entry_unsuccess) begin
       error_count <= error_count + 2'd1;
     end
+  end
+
+  // ARRIVALS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= in_fire & ~in_drop & in_successful;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_lead <= {in_tag[TAG_CHANNEL_LO +: 2], in_position};
   end
 
   // EVENTS

@@ -15,6 +15,7 @@ rtl/crd_request_gen.sv
 rtl/crd_reset_ctrl.sv
 rtl/crd_reset_sync.sv
 rtl/crd_rg_dispatch.sv
+rtl/crd_rg_align.sv
 rtl/crd_rg_host_queue.sv
 rtl/crd_rg_inflight.sv
 rtl/crd_rg_slots.sv

@@ -181,6 +181,9 @@ module jamun_crd
   logic [7:0]   reject_index;
   logic [2:0]   reject_code;
   logic [3:0]   drop_pulse;
+  logic [3:0]   arrival_valid;
+  logic [15:0]  arrival_lead;
+  logic         station3_pause;
   logic [3:0]   unsuccess_valid;
   logic [27:0]  unsuccess_slot;
   logic         poison_pulse;
@@ -276,7 +279,10 @@ module jamun_crd
     .dst_lookup_desc   (dst_lookup_desc),
     .dst_lookup_base   (dst_lookup_base),
     .beat_done_valid   (beat_done_valid),
-    .beat_done_desc    (beat_done_desc)
+    .beat_done_desc    (beat_done_desc),
+    .arrival_valid     (arrival_valid),
+    .arrival_lead      (arrival_lead),
+    .station3_pause    (station3_pause)
   );
 
   // READ REQUEST PORTS
@@ -357,6 +363,9 @@ module jamun_crd
     .st_valid        (st_valid[0]),
     .st_ready        (st_ready[0]),
     .st_beat         (st_beat[0]),
+    .pause           (1'b0),
+    .arrival_valid   (arrival_valid[0]),
+    .arrival_lead    (arrival_lead[3:0]),
     .drop_pulse      (drop_pulse[0]),
     .unsuccess_valid (unsuccess_valid[0]),
     .unsuccess_slot  (unsuccess_slot[6:0])
@@ -374,6 +383,9 @@ module jamun_crd
     .st_valid        (st_valid[1]),
     .st_ready        (st_ready[1]),
     .st_beat         (st_beat[1]),
+    .pause           (1'b0),
+    .arrival_valid   (arrival_valid[1]),
+    .arrival_lead    (arrival_lead[7:4]),
     .drop_pulse      (drop_pulse[1]),
     .unsuccess_valid (unsuccess_valid[1]),
     .unsuccess_slot  (unsuccess_slot[13:7])
@@ -391,6 +403,9 @@ module jamun_crd
     .st_valid        (st_valid[2]),
     .st_ready        (st_ready[2]),
     .st_beat         (st_beat[2]),
+    .pause           (1'b0),
+    .arrival_valid   (arrival_valid[2]),
+    .arrival_lead    (arrival_lead[11:8]),
     .drop_pulse      (drop_pulse[2]),
     .unsuccess_valid (unsuccess_valid[2]),
     .unsuccess_slot  (unsuccess_slot[20:14])
@@ -408,6 +423,9 @@ module jamun_crd
     .st_valid        (st_valid[3]),
     .st_ready        (st_ready[3]),
     .st_beat         (st_beat[3]),
+    .pause           (station3_pause),
+    .arrival_valid   (arrival_valid[3]),
+    .arrival_lead    (arrival_lead[15:12]),
     .drop_pulse      (drop_pulse[3]),
     .unsuccess_valid (unsuccess_valid[3]),
     .unsuccess_slot  (unsuccess_slot[27:21])
