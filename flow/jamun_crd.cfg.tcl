@@ -35,6 +35,10 @@ set grid_m9 {-width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.80                ;# the strips hold about 70% of their area in cells and SRAMs; lower targets spill logic across the channels
+# The incremental pass after scan stitching is wirelength-driven only. Timing-driven, it diverged at r29: its
+# net weights grew each round (TNS -0.65 to -1.2 us), HPWL went from 0.70 to 1.31 million um, and 887 merge chain
+# cells were pulled into the west strip, after which the global route overflowed by 256,499.
+set incremental_timing_driven 0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
 
 # SCAN
