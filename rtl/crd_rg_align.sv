@@ -7,14 +7,14 @@ module crd_rg_align (
   input  logic [15:0] arrival_lead,       // {channel, position} of each
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]  hold_back,          // host 3's hold-back
-  output logic        pause               // station 3 sends no beat
+  output logic        pause               // station 3 takes no beat
 );
 
   // Stations 1 and 3 share lane 1 northward. Their bursts for one channel meet at channel 1 when host 3's
-  // beats arrive 13 to 15 cycles after host 1's in the 16-cycle round of the four channels, and every
-  // meeting costs both west ports a cycle. Host 3 is therefore kept 6 cycles after host 1, the middle of the
-  // safe range. A host that streams from a backlog keeps its phase whatever its reads do, so the station is
-  // paused to move it, and the hold-back moves with it for the cycles in which the host runs dry.
+  // beats arrive 13 to 15 cycles after host 1's in the 16-cycle round of the four channels, and each
+  // meeting costs a west port a cycle. Host 3 is therefore kept 6 cycles after host 1, the middle of the
+  // safe range. A host that streams from a backlog keeps its phase whatever its reads do, so station 3
+  // refuses beats to move it, and the hold-back moves with it for the cycles in which the host runs dry.
   localparam logic [3:0] TARGET = 4'd6;
   localparam logic [3:0] SAFE_LOW = 4'd2;
   localparam logic [3:0] SAFE_HIGH = 4'd10;
@@ -45,7 +45,7 @@ module crd_rg_align (
 
   // CORRECTION
   // One correction at most every 512 cycles, so that the next measurement sees the reads that followed
-  // it at any latency up to the 451 cycles of the full-rate budget.
+  // it at any latency up to the 448 cycles of the full-rate budget.
   logic [8:0] interval;
   logic       seen1;
   logic       seen3;
