@@ -8,13 +8,12 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # INCREMENTAL PLACEMENT
-# The stitched chains, their port buffers and the lockup latches join the placement. A level may leave timing
-# out of this pass (incremental_timing_driven 0), since repair follows at once.
-set incremental_options {-incremental}
-if {![info exists incremental_timing_driven] || $incremental_timing_driven} {
-  lappend incremental_options -timing_driven
+# The stitched chains, their port buffers and the lockup latches join the placement. Scan stitching has
+# already put each new cell beside its neighbour, so a level may skip this pass (incremental_placement 0) and
+# leave them to legalization.
+if {![info exists incremental_placement] || $incremental_placement} {
+  global_placement_restoring_ports -incremental -timing_driven -density $place_density
 }
-global_placement_restoring_ports {*}$incremental_options -density $place_density
 
 # REPAIR
 # Slew and load repair also builds the scan_en tree, which now reaches every flop. Repair leaves a net
