@@ -35,12 +35,12 @@ set grid_m9 {-width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.80                ;# the strips hold about 70% of their area in cells and SRAMs; lower targets spill logic across the channels
-# No incremental placement after scan stitching. Timing-driven, it diverged at r29: its net weights grew each
-# round (TNS -0.65 to -1.2 us), HPWL went from 0.70 to 1.31 million um, 887 merge chain cells were pulled into
-# the west strip, and the global route overflowed by 256,499. Without timing weights it left 1,677 endpoints
-# at -32.7 ps after the routed repair. Skipped, the timing-driven global placement stands, and the global
-# route read -149 ps before repair, as r28 did (-131 ps).
-set incremental_placement 0
+# The incremental placement after scan stitching leaves the netlist alone. With the placer's own repair
+# passes it diverged at r29: it began above their 0.3 overflow, its TNS went from -0.65 to -2.0 us, HPWL from
+# 0.70 to 1.31 million um, 887 merge chain cells were pulled into the west strip, and the global route
+# overflowed by 256,499. Held, it ends at 0.75 million um, and the global route overflows by 291 and reads
+# -32 ps (TNS -0.23 ns) after repair.
+set incremental_netlist_held 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
 
 # SCAN

@@ -8,12 +8,14 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # INCREMENTAL PLACEMENT
-# The stitched chains, their port buffers and the lockup latches join the placement. Scan stitching has
-# already put each new cell beside its neighbour, so a level may skip this pass (incremental_placement 0) and
-# leave them to legalization.
-if {![info exists incremental_placement] || $incremental_placement} {
-  global_placement_restoring_ports -incremental -timing_driven -density $place_density
+# The stitched chains, their port buffers and the lockup latches join the placement. A level may keep the
+# placer's repair passes out of it (incremental_netlist_held 1), so that it weights nets by slack but leaves
+# the netlist to the repair that follows.
+set incremental_options {-incremental -timing_driven}
+if {[info exists incremental_netlist_held] && $incremental_netlist_held} {
+  lappend incremental_options -keep_resize_below_overflow 0
 }
+global_placement_restoring_ports {*}$incremental_options -density $place_density
 
 # REPAIR
 # Slew and load repair also builds the scan_en tree, which now reaches every flop. Repair leaves a net
