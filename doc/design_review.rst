@@ -203,15 +203,66 @@ The rate runs with hosts of unequal latency and with completions out of order, a
    * - 29
      - Host 3 answers 5 cycles after hosts 0 to 2. Its beats for channel 0 meet station 1's at channel 1's ``up_out1``, the round robin halves both, and station 1's one skid buffer holds back its beats for the other directions: 59.75 GB/s per host.
      - serious
-     - Open. Parting the station's beats by destination, with through traffic first at the lane outputs, held the rate in simulation, but the channel with it did not route, so it is not built.
-     - testbench runs ``test=rate_skew5``, ``rate_skew7`` and ``rate_late1``, which fail and are listed misses (run r28)
+     - The meeting costs rate only when host 3's beats come 13 to 15 cycles after host 1's, modulo the 16-cycle round of the channels. The request generator measures both phases and keeps host 3 at 6 cycles after host 1, by station 3 refusing beats and by host 3's hold-back (plan, Throughput).
+     - testbench runs ``test=rate_skew5``, ``rate_skew7``, ``rate_late1`` and ``rate_late1 +reorder`` (67.23 GB/s, run r29), also the top's extra sign-off bench
    * - 30
-     - Completions out of request order: each channel's arrivals run up to 16 beats ahead of its rate, and the block moves 63.13, 50.68 and 55.35 GB/s in the three out-of-order runs. The lead is bounded, so a queue large enough holds the rate, and a cycle model of the slice held it with about 32 beats of queue shared by a channel's inputs.
+     - Completions out of request order: each channel's arrivals run up to 16 beats ahead of its rate, and the block moves 62.25, 50.83 and 55.29 GB/s in the three out-of-order runs (run r29). The lead is bounded in these runs, so a queue large enough holds the rate there, and a cycle model of the slice held it with about 32 beats of queue shared by a channel's inputs.
      - serious
-     - Open. A shared queue of that size is not built, and the requirement of 67 GB/s with completions out of order is not met.
+     - Open. A shared queue of that size needs about 17,800 registers a channel, about 24,200 um2 of cells in a 23,829 um2 channel outline, so it is not built, and the requirement of 67 GB/s with completions out of order is not met.
      - testbench runs ``test=rate_jitter +reorder``, ``rate_equal +shuffle`` and ``rate_split +shuffle``, which fail and are listed misses
    * - 31
      - With the write ports in station order, the four pins of a data bit lie 176 um apart, and every cut of the east strip over the write span carries the egress chain, the write data and the write headers, about 1,400 wires. At the flow's 20% reserve the placed top's global route overflowed by 18,993.
      - serious
      - The top's vertical layers keep back 10% of their tracks, 2,281 tracks at that cut, so the cut runs at 60 to 65%. The global route then overflowed by 613 at the same stage.
      - run r28: the trial global routes and the routed top
+
+Findings from the host alignment
+--------------------------------
+
+The alignment of host 3 against host 1 was worked through the plan by a reviewer who had only the requirements and the plan. The responses rest on scratch runs of the bench (run r29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - Stations 0 and 2 share lane 0 southward, the mirror of stations 1 and 3. Host 0 six cycles late, or host 2 about ten cycles late, should make their bursts for channel 3 meet at channel 2's ``dn_out0``, and the unit does not watch that pair.
+     - serious
+     - None needed. The sweep of every hold-back lost no rate for any phase of host 2 against host 0, and runs with host 0 two or six cycles late and host 2 two or ten cycles late moved 67.23 GB/s. Why the south meeting costs nothing was not traced.
+     - run r29: the hold-back sweep and four scratch runs
+   * - 33
+     - The unit decides on the last phases alone. A host 3 that swaps some reads with the ones two chunks later gives phases 8 cycles apart, and a decision on a swapped beat can move host 3 into the meeting range.
+     - serious
+     - None. With host 3 swapping in 10%, 25% and 50% of its blocks of four reads the block moved 67.23, 66.42 and 66.94 GB/s with the unit and the same without it; with host 1 swapping in 25%, 64.58 with and 63.39 without. Swaps cost rate with or without the unit, as finding 30 says.
+     - run r29: six scratch runs
+   * - 34
+     - A move is 5 to 11 cycles, not 1 to 15. It delays host 3's later beats until the host next runs dry, so near the latency budget a slot can be held past 512 cycles and stall an allocation.
+     - minor
+     - The plan gives the move's length and this limit. Not tested.
+     - none
+   * - 35
+     - From about 500 cycles of latency a decision sees phases from before the last move, and the unit can move host 3 every second interval.
+     - minor
+     - None: full rate is not held at that latency anyway. The plan says so. Not tested.
+     - none
+   * - 36
+     - An interval without beats, as after a core reset during the quarantine, must move nothing, and the plan gave no reset values.
+     - minor
+     - The unit moves only when hosts 1 and 3 have both taken a data beat since the last decision. The plan now says so and gives the reset values (hold-back 12 cycles, no pause).
+     - testbench runs ``test=resets``, ``resets +seed=2`` and ``reset_sweep`` pass; no run checks the unit after a quarantine
+   * - 37
+     - The out-of-order miss was argued from the runs' order. The requirements allow any order within the open slots, and a switch that groups 64 reads by channel sends one channel 192 beats ahead, holding every host near a quarter of the rate.
+     - serious
+     - Open. The plan states the miss for any order and the worst case. No queue that fits the outline covers it.
+     - none beyond the three failing out-of-order runs
+   * - 38
+     - The area of a 32-beat shared queue was judged against the flat utilization, but a hardened channel cannot use the top's room: it would need about 24,200 um2 of cells in its 23,829 um2 outline.
+     - minor
+     - The plan and finding 30 give the channel's figure.
+     - none (document only)
+

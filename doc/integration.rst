@@ -130,3 +130,5 @@ Rules for software
 - A core reset empties the queue and returns ``CTRL``, ``CPL_TIMEOUT``, ``EGRESS_WAIT`` and the counters to their reset values. The windows stay. Software writes ``CPL_TIMEOUT`` and ``CTRL`` again and queues its descriptors anew.
 - A window written while descriptors are queued affects only descriptors translated after the write.
 - The switch must answer every read, with an unsuccessful completion within ``CPL_TIMEOUT`` if the read times out.
+- The full rate of 67 GB/s per host holds when the switch answers each host's reads in request order, at any latency up to about 448 cycles. To keep host 3 clear of host 1 on the shared lane, ``cpl3_ready`` may stay low for 5 to 11 cycles, at most once every 512 cycles, while the hosts' latencies settle.
+- Completions sent out of request order cost rate: 7 to 24% in the testbench's out-of-order runs, and up to about three quarters when the switch groups many reads by channel. This is an open miss of the requirements.

@@ -150,7 +150,7 @@ A descriptor that breaks a rule is rejected. It issues no reads, counts in ``REJ
 Read requests
 -------------
 
-Every chunk is read from all four hosts with one 256 B read each. The chunk goes to channel ``n mod 4``, where ``n`` counts chunks since the core reset, and takes a free slot of the 32 in that channel. The generation bit of a slot's first use after a core reset is 1. A chunk's four reads are queued together, and host ``h``'s read leaves in chunk order when its port is ready, at least ``4h`` cycles after it was queued. At full rate this puts hosts 0 to 3 on four consecutive chunks, which lie in four different channels. Each channel then sees its chunk's four hosts arrive at a different phase, and the channels' free read cycles fall at different times. Translation takes about 13 cycles a descriptor, so descriptors of fewer than four chunks cannot hold the full rate. Clearing ``CTRL`` bit 0 stops only the taking of new descriptors: a descriptor already taken is issued to the end.
+Every chunk is read from all four hosts with one 256 B read each. The chunk goes to channel ``n mod 4``, where ``n`` counts chunks since the core reset, and takes a free slot of the 32 in that channel. The generation bit of a slot's first use after a core reset is 1. A chunk's four reads are queued together, and each host's read leaves in chunk order when its port is ready, at least a hold-back after it was queued: 0, 4 and 8 cycles for hosts 0 to 2, and 0 to 15 cycles for host 3 (see Performance). At full rate this puts hosts of equal latency on four consecutive chunks, which lie in four different channels. Each channel then sees its chunk's four hosts arrive at a different phase, and the channels' free read cycles fall at different times. Translation takes about 13 cycles a descriptor, so descriptors of fewer than four chunks cannot hold the full rate. Clearing ``CTRL`` bit 0 stops only the taking of new descriptors: a descriptor already taken is issued to the end.
 
 .. list-table:: Read request header (``rq{h}_header``)
    :header-rows: 1
@@ -495,7 +495,7 @@ The window table's contents, valid bits included, are undefined after power-up. 
 Performance
 -----------
 
-A channel retires one beat per cycle, so with steady traffic every west and east port moves one beat per cycle (67.2 GB/s per host at 1.05 GHz) when every host answers its reads in request order at one latency. When one host answers a few cycles later than the others, or the switch sends due completions out of request order, the block falls short of that rate (5 to 25% less in the testbench's rate runs), which is an open miss of the requirements. From the cycle in which the beat that completes a chunk is taken at a west port, to the cycle in which the chunk's first write beat has been taken at all four east ports, at most 20 ``clk_core`` cycles pass when there is no other traffic and the east ports are ready.
+A channel retires one beat per cycle, so with steady traffic every west and east port moves one beat per cycle (67.2 GB/s per host at 1.05 GHz) when every host answers its reads in request order, each at a latency of its own. To hold that rate when host 3's latency lies badly against host 1's, the block may take no beat at ``cpl3`` for 5 to 11 cycles, at most once every 512 cycles, and holds host 3's reads back by 0 to 15 cycles (hosts 1 and 2 by 4 and 8). When the switch sends due completions out of request order, the block falls short of the rate (7 to 24% less in the testbench's out-of-order runs), which is an open miss of the requirements. From the cycle in which the beat that completes a chunk is taken at a west port, to the cycle in which the chunk's first write beat has been taken at all four east ports, at most 20 ``clk_core`` cycles pass when there is no other traffic and the east ports are ready.
 
 Channel partition ports
 -----------------------

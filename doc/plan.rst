@@ -8,7 +8,7 @@ Data flow
 
 A chunk is 256 B of the buffer, sent as four 64 B beats. We follow one chunk through the block.
 
-#. The request generator pops a descriptor and translates it once for each host through the window table. The four translated destination bases wait in a 16-entry in-flight descriptor table until the descriptor's last write has left. For chunk ``n`` it picks channel ``n mod 4`` and a free slot there, sends the channel an allocation (slot, descriptor entry, chunk index) and queues one 256 B read for every host. Host ``h`` has its reads held back by ``4h`` cycles, so hosts of equal latency answer for four consecutive chunks, which sit in four different channels.
+#. The request generator pops a descriptor and translates it once for each host through the window table. The four translated destination bases wait in a 16-entry in-flight descriptor table until the descriptor's last write has left. For chunk ``n`` it picks channel ``n mod 4`` and a free slot there, sends the channel an allocation (slot, descriptor entry, chunk index) and queues one 256 B read for every host. Host ``h`` has its reads held back by ``4h`` cycles, so hosts of equal latency answer for four consecutive chunks, which sit in four different channels. Host 3's hold-back follows the hosts' latencies, as Throughput describes.
 #. Each west station takes completion beats into a two-entry skid buffer with a registered ready, so it takes one beat in every cycle. It checks the header and the epoch and places each beat by its own completion alone.
 #. The station hands its beats to the crossbar slice of its own channel. The slice keeps beats for that channel and passes the rest north or south on two lanes in each direction, on lane ``host[0]``. Every lane input is a two-entry skid buffer, so a hop costs one cycle and never halves the rate. Beside each of the five inputs a three-beat hold queue takes beats bound for the channel itself off the lane at once, so through traffic passes them while they wait for the accumulator.
 
@@ -353,24 +353,32 @@ A slot is held from its allocation to the release of its fourth beat. At one chu
 =====================================================  ======
 Slot time outside the host's read latency              Cycles
 =====================================================  ======
-reads of one chunk held back at hosts 1 to 3           12
+reads of one chunk held back at hosts 1 to 3, at most   15
 spread of the chunk's 16 landings                      16
 west port to the channel's egress port                 13
 longest wait for the read port (``EGRESS_WAIT``)       16
 four egress beats                                      4
-total                                                  61
+total                                                  64
 =====================================================  ======
 
-That leaves 512 - 61 = 451 cycles, about 430 ns at 1.05 GHz, of read latency that the hosts may have at full rate. The sustained workload stays below it.
+That leaves 512 - 64 = 448 cycles, about 427 ns at 1.05 GHz, of read latency that the hosts may have at full rate. The sustained workload stays below it.
 
 Throughput
 ~~~~~~~~~~
 
 A west or east port moves 64 B per cycle, 64 B x 1.05 GHz = 67.2 GB/s per host against a goal of 67 GB/s. The margin is 0.2 GB/s, one cycle in 336. The west ports, the channels' update rate, both SRAM ports and the east ports all run at 100%, with no spare cycle in steady state, so a cycle lost there is never made up.
 
-Every channel takes one beat per cycle, exactly a quarter of the west ports' traffic, so each channel's arrivals must keep to that rate within what its hold queues can take. The request stagger keeps to it only when every host answers in request order at one latency. With one host a few cycles later than the others, two stations' bursts meet at a shared lane output: stations 1 and 3 both send north on lane 1, and stations 0 and 2 both send south on lane 0. The station, which has one skid buffer for all its beats, then holds back its beats for the other directions, and the block moves 59.75 GB/s with host 3 five or seven cycles late and 63.61 GB/s with host 1 about ten cycles late (run r28). With completions sent out of request order, a channel's arrivals run up to 16 beats ahead of its rate, and the block moves 50.68 to 63.13 GB/s. Both are open misses of the requirements.
+Every channel takes one beat per cycle, exactly a quarter of the west ports' traffic, so each channel's arrivals must keep to that rate within what its hold queues can take. Stations 1 and 3 both send north on lane 1. Their bursts for channel 0 meet at channel 1's ``up_out1`` when host 3's beats come 13 to 15 cycles after host 1's, counted modulo the 16-cycle round in which the four channels start their chunks. The station, which has one skid buffer for all its beats, then holds back its beats for the other directions, and each meeting costs a west port a cycle. With fixed hold-backs of ``4h`` cycles the block moved 59.75 GB/s with host 3 five or seven cycles late and 63.61 GB/s with host 1 about ten cycles late (run r28). A sweep of the three hold-backs over 0 to 15 cycles, at equal latency and in request order, lost rate only in that range (run r29).
 
-We tried parting the station's beats by destination, into a hold queue and a queue for each direction, with through traffic first at the lane outputs and two-beat hold queues at the lane inputs. In simulation it held 67.2 GB/s with every set of in-order host latencies that was tried, but the channel with it did not route (run r28), so it is not built. With completions out of order a larger queue shared by a channel's inputs is needed as well, about 32 beats in a cycle model of the slice (Design review, finding 30).
+The request generator therefore keeps host 3 at 6 cycles after host 1, the middle of the safe range:
+
+- Stations 1 and 3 report the channel and position of every data beat that they take. The alignment unit (``crd_rg_align``) reads each beat's phase as its arrival cycle, modulo 16, less 4 cycles per channel and 1 per position.
+- Every 512 cycles, when host 1 and host 3 have both taken a data beat since the last decision and their last phases put host 3 outside 2 to 10 cycles after host 1, it moves host 3 later by the difference to 6 cycles, which is 5 to 11 cycles. An interval without beats from either host moves nothing.
+- A host that answers from a backlog keeps its phase whatever its reads do, so station 3 refuses beats for that many cycles. Host 3's hold-back grows by the same amount, modulo 16, for the times when the host runs dry. Beats already taken are never held, so the latency bound is unchanged.
+- 512 cycles exceed the read latency that full rate allows, so each measurement sees the reads that followed the last move. Each move costs host 3 its length once, and delays host 3's later beats by that much until it next runs dry. Near the latency budget that delay can hold a slot past its 512 cycles and stall an allocation, and from about 500 cycles of latency the unit acts on phases older than its last move and may move host 3 every second interval.
+- A core reset sets the hold-back to 12 cycles and ends any pause.
+
+With completions sent out of request order, a channel's arrivals run ahead of its rate by as much as the order lets them, the phases vary from beat to beat, and the block falls short. In the testbench's out-of-order runs a channel ran up to 16 beats ahead and the block moved 50.83 to 62.25 GB/s (run r29). The requirements bound the order only by the 32 open chunks of each channel: a switch that answered each 64 consecutive reads grouped by channel would send one channel 4 beats a cycle for 64 cycles, 192 beats ahead, and hold every host near a quarter of the rate while it lasts. That is an open miss of the requirements. A queue of about 32 beats shared by a channel's inputs holds the rate in a cycle model of the slice at the testbench's order (Design review, finding 30). It needs about 17,800 registers a channel in place of the hold queues' 8,300. At the hold queues' area per register (0.80 um2) that adds about 7,600 um2 to a channel, about 24,200 um2 of cells in its 23,829 um2 outline, so it is not built. A queue that covers every order the requirements allow grows with the open slots.
 
 Verification
 ------------
@@ -379,5 +387,5 @@ Verification
 - Two Murphi models run by ``make model``. ``chunk_protocol.m`` covers tags, generation, epoch, split, reordered, poisoned and unsuccessful completions, close, release, cooling, quarantine and core reset with 2 hosts, 2 slots and 2 beats. ``accumulator_pipeline.m`` covers the pipeline cycle by cycle with 3 hosts, 2 slots and 2 beats and forwarding at distances 1 to 5, where host ``h`` adds 2^h modulo 16 instead of an FP32 value. Neither model has the crossbar, the merge chain, ECC, descriptors or the ring.
 - A formal proof of the SEC-DED encoder and decoder over the three input classes above (``formal/secded.sby``, on smtbmc with z3). Its fault task runs the same proof on a broken decoder and must fail.
 - The top-level testbench, written from the interface, checks every write against the model. Its runs, named by ``+test=``, are ``workload`` (``FIGURE host_gbps``), ``latency`` (``FIGURE latency_cycles``), ``reorder_split``, ``errors``, ``faults``, ``backpressure``, ``distance``, ``ring``, ``resets``, ``reset_sweep`` and the ``rate_*`` runs, which judge the rate with hosts of unequal latency and with completions out of order. The Design review names the run that covers each of its findings.
-- Sign-off runs the installed command on the channel and on the top. Our own scripts add flat timing across the hierarchy, a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.
+- Sign-off runs the installed command on the channel and on the top. Its bench holds at most twelve runs, so the top's sign-off takes ``rate_skew5``, ``rate_skew7`` and ``rate_late1`` as an extra bench, which counts for coverage and mutants. Our own scripts add flat timing across the hierarchy, a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.
 - Results stand in ``runs/``. This plan records none of them, and its figures are estimates until a run replaces them.
