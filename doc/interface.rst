@@ -150,7 +150,7 @@ A descriptor that breaks a rule is rejected. It issues no reads, counts in ``REJ
 Read requests
 -------------
 
-Every chunk is read from all four hosts with one 256 B read each. The chunk goes to channel ``n mod 4``, where ``n`` counts chunks since the core reset, and takes a free slot of the 32 in that channel. The generation bit of a slot's first use after a core reset is 1. A chunk's four reads are queued together, and each host's read leaves in chunk order when its port is ready, at least a hold-back after it was queued: 0, 4 and 8 cycles for hosts 0 to 2, and 0 to 15 cycles for host 3 (see Performance). At full rate this puts hosts of equal latency on four consecutive chunks, which lie in four different channels. Each channel then sees its chunk's four hosts arrive at a different phase, and the channels' free read cycles fall at different times. Translation takes about 13 cycles a descriptor, so descriptors of fewer than four chunks cannot hold the full rate. Clearing ``CTRL`` bit 0 stops only the taking of new descriptors: a descriptor already taken is issued to the end.
+Every chunk is read from all four hosts with one 256 B read each. The chunk goes to channel ``n mod 4``, where ``n`` counts chunks since the core reset, and takes a free slot of the 32 in that channel. The generation bit of a slot's first use after a core reset is 1. A chunk's four reads are queued together, and each host's read leaves in chunk order when its port is ready, at least a hold-back after it was queued: 0, 4 and 8 cycles for hosts 0 to 2, and 0 to 15 cycles for host 3 (see Performance). With every host's port ready, hosts 1 and 2 take a chunk's read exactly 4 and 8 cycles after host 0 does. At full rate this puts hosts of equal latency on four consecutive chunks, which lie in four different channels. Each channel then sees its chunk's four hosts arrive at a different phase, and the channels' free read cycles fall at different times. Translation takes about 13 cycles a descriptor, so descriptors of fewer than four chunks cannot hold the full rate. Clearing ``CTRL`` bit 0 stops only the taking of new descriptors: a descriptor already taken is issued to the end.
 
 .. list-table:: Read request header (``rq{h}_header``)
    :header-rows: 1

@@ -187,6 +187,9 @@ module crd_tb_host #(
       return;
     end
     read_taken[read * 4 + HOST] = 1;
+    read_cycle[read * 4 + HOST] = cycle;
+    read_reset[read * 4 + HOST] = core_resets;
+    check_hold_back(read);
     read_hosts[read] = read_hosts.exists(read) ? read_hosts[read] + 1 : 1;
     if (!read_tag.exists(read)) begin
       read_tag[read] = tag;

@@ -73,6 +73,8 @@ package crd_tb_pkg;
   // READS AND COMPLETIONS
   logic [9:0] read_tag [int];
   bit         read_taken [int];             // read * 4 + host
+  longint     read_cycle [int];             // read * 4 + host: cycle the read was taken
+  int         read_reset [int];             // read * 4 + host: core resets before it
   int         read_hosts [int];
   bit         plan_sent [int];
   bit         default_sent [int];           // read * 4 + host
@@ -154,6 +156,23 @@ package crd_tb_pkg;
     $display("ERROR cycle %0d (%s): %s", cycle, step_name, message);
     if (error_count >= max_errors) begin
       finish_run();
+    end
+  endfunction
+
+  // HOLD-BACKS
+  // With every port ready, hosts 1 and 2 take a chunk's read 4 and 8 cycles after host 0 does.
+  function automatic void check_hold_back(int read);
+    for (int host = 0; host < 3; host++) begin
+      if (!read_cycle.exists(read * 4 + host) || read_reset[read * 4 + host] != core_resets
+          || rq_stall_chance[host] != 0) begin
+        return;
+      end
+    end
+    for (int host = 1; host < 3; host++) begin
+      if (read_cycle[read * 4 + host] - read_cycle[read * 4] != 4 * host) begin
+        fail($sformatf("host %0d took read %0d %0d cycles after host 0, not %0d",
+                       host, read, read_cycle[read * 4 + host] - read_cycle[read * 4], 4 * host));
+      end
     end
   endfunction
 
