@@ -45,3 +45,8 @@ r28a,crd_channel,station queues (064ef9c),"crossbar with the station's beats par
 r28p-top,jamun_crd,top RTL at e267698,"write ports in station order on the channel's placed views: placement and a scratch global route; 18,993 overflow at a 20% reserve, 613 with 10% on M3, M5 and M7",,,,"18,993 / 613",not routed,
 r28,crd_channel,RTL frozen (0b6a5a5),"built by make at 192e99c; whole sign-off with --record (SIGNOFF PASS); figures equal the committed record; area is sign-off's cell area",2.5,0.0,11.3,not read,0,17447
 r28-top,jamun_crd,top RTL at e267698,"write ports in station order, vertical layers at a 10% reserve, port window 30 ps; built by make at 192e99c, routed repair by the layout tool; whole sign-off with --record (SIGNOFF PASS)",12.2,0.0,5.1,"4,038 after the tree (global route)",0,14672
+r29a-top,jamun_crd,top RTL at fffe814,"incremental placement after scan stitching timing-driven with the placer's repair passes, as r28: it diverged (HPWL 0.70 to 1.31 million um, 887 merge chain cells in the west strip), and the global route failed (GRT-0116); stopped",,,,"256,499 after the tree (global route)",not routed,
+r29b-top,jamun_crd,top RTL at fffe814,"incremental pass wirelength-driven (c5a1a98): routed, but the routed repair left 1,677 endpoints failing; not used",-25.8,-9903.0,8.0,"412 after the tree (global route)",0,
+r29c-top,jamun_crd,top RTL at fffe814,"no incremental pass (a0a4932): -44.1 ps at global route after repair, but the router left 56, 51 and 203 faults at the east edge after the first route and two reroutes; stopped",,,,"4,067 after the tree (global route)",203 (stopped),
+r29-ch,crd_channel,RTL frozen (0b6a5a5),"built again from an empty build folder at a0a4932: DEF, LEF and views equal r28's byte for byte, GDS and SPEF differ only in their dates; the figures are r28's sign-off of the same layout; sign-off's function group passed again",2.5,0.0,11.3,not read,0,17447
+r29-top,jamun_crd,top RTL at fffe814,"incremental pass timing-driven with the placer's repair passes held off (6ce36a3); routed repair by the layout tool; whole sign-off with --record: SIGNOFF FAIL, 28 passed, levels failed (the channel's report was r28's)",12.0,0.0,4.2,"291 after the tree (global route)",0,14800

@@ -1,6 +1,66 @@
 Sign-off report excerpts
 ========================
 
+Run r29
+-------
+
+The top's sign-off on its layout built at ``6ce36a3`` (``runs/r29_host_phase.rst``), with ``make signoff-top
+SIGNOFF_FLAGS=--record SIGNOFF_TOP_CORES=12``, from Sun Dec 27 14:04:13 UTC 2026 to Sun Dec 27 15:31:24 UTC 2026.
+Lines are cut at 200 characters and notes are left out.
+
+Top, ``signoff run signoff/jamun_crd.toml -j 12 --record``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 49 s
+    PASS  placement    4 of 4 items passed, 60 s
+    PASS  design       14 of 14 items passed, 69 s
+    PASS  structure    7 of 7 items passed, 83 s
+    PASS  grid         7 of 7 items passed, 140 s
+    PASS  bench        16 of 16 items passed, 215 s
+    PASS  crossings    10 of 10 items passed, 272 s
+    PASS  coverage     3 of 3 items passed, 307 s
+    PASS  equiv        6 of 6 items passed, 547 s
+    PASS  gatesim      24 of 24 items passed, 655 s
+    PASS  parasitics   3 of 3 items passed, 1084 s
+    PASS  electrical   13 of 13 items passed, 1097 s
+    PASS  slack        36 of 36 items passed, 1107 s
+    PASS  power        4 of 4 items passed, 1108 s
+    PASS  corners      11 of 11 items passed, 1111 s
+    PASS  macros       15 of 15 items passed, 1113 s
+    PASS  rtl          7 of 7 items passed, 1434 s
+    PASS  ir           2 of 2 items passed, 1512 s
+    PASS  lvs          7 of 7 items passed, 2030 s
+    PASS  mutants      2 of 2 items passed, 3197 s
+    PASS  drc          3 of 3 items passed, 3378 s
+    PASS  exceptions   3 of 3 items passed, 4767 s
+    PASS  clocks       13 of 13 items passed, 4767 s
+    PASS  constrained  19 of 19 items passed, 4768 s
+    PASS  sdc          21 of 21 items passed, 4772 s
+    PASS  routing      5 of 5 items passed, 5205 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail crd_channel: build/signoff/crd_channel/report.json says PASS, but changed since: rtl/crd_request_gen.sv, rtl/crd_rg_host_queue.sv, rtl/crd_west_station.sv, rtl/jamun_crd.sv
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=77251 die_area_um2=1.2613e+05 core_area_um2=1.2535e+05 cell_area_um2=14800 wire_length_um=9.7181e+05 power_mw=442.1 period_ns=0.952 s
+    SIGNOFF FAIL jamun_crd (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    make: *** [signoff.mk:37: signoff-top] Error 1
+
+Channel, sign-off's function group only, with the new top in its bench, at ``fffe814``
+(``signoff run signoff/crd_channel.toml --only lock,design,bench,gatesim,coverage,mutants -j 4``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 45 s
+    PASS  bench        16 of 16 items passed, 334 s
+    PASS  coverage     3 of 3 items passed, 403 s
+    PASS  gatesim      24 of 24 items passed, 1579 s
+    PASS  mutants      2 of 2 items passed, 1743 s
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14
+    SIGNOFF PARTIAL crd_channel (not signed off): 6 passed; not run: size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sl
+
 Run r28
 -------
 
