@@ -207,5 +207,20 @@ Not run
   bench (run-time hold-backs, case folders outside ``tests/cases``), which are not kept.
 - The unit's behaviour near and above the latency budget (findings 34 and 35) and after a quarantine with no
   beats (finding 36) is not tested.
-- ``make handoff`` built the views on r29, but ``make handoff-check`` first stopped for want of the top's sign-off
-  report and ``handoff-shift-power`` had not finished when this was written.
+- ``make handoff-shift-power`` on r29 had not finished when this was written.
+
+Hand-off
+--------
+
+``make handoff`` built every view on r29. ``make handoff-check`` first stopped for want of the top's sign-off
+report, and once the report was written compared the hand-off with it::
+
+    mode   check  corner  hand-off  sign-off difference      flat  (ps)
+    func   setup  SS          13.5      12.0       +1.5       2.8
+    func   hold   SS          22.1      22.1       +0.0      22.1  (not judged)
+    func   setup  FF         164.0     164.8       -0.8     164.0  (not judged)
+    func   hold   FF           5.2       4.5       +0.7       5.2
+    shift  setup  SS        4552.8    4552.8       -0.0    4541.2
+    shift  hold   SS          22.6      22.6       -0.0      22.6  (not judged)
+    shift  setup  FF        4696.8    4696.8       +0.0    4696.8  (not judged)
+    shift  hold   FF           4.9       4.2       +0.7       4.9
