@@ -190,7 +190,9 @@ Every check of the top itself passed. ``levels`` failed because the channel's re
 include the top's RTL through the channel's bench (``designs/crd_channel.json``), and r29 changed four of those
 files. The function group that ran on the channel at ``fffe814`` passed, but only a whole run writes the
 report that ``levels`` reads. ``signoff/pending`` lists ``jamun_crd:levels``. The channel's whole sign-off was
-started at 15:34 UTC with ``--record``; the top's whole sign-off has to follow it.
+started at 15:34 UTC with ``--record`` at 12 cores; the kernel stopped it for want of memory at 15:49, while the
+hand-off's shift power estimate ran beside it, and it was started again at 16:08 at 8 cores, alone. The top's
+whole sign-off has to follow it.
 
 Two mutants of the new logic survived. ``crd_rg_host_queue.sv:39`` (every push clearing every age in host 1's
 queue) now fails the bench's new hold-back check (``56aaf70``); the sign-off ran before it. ``crd_rg_align.sv:33``
@@ -207,7 +209,7 @@ Not run
   bench (run-time hold-backs, case folders outside ``tests/cases``), which are not kept.
 - The unit's behaviour near and above the latency budget (findings 34 and 35) and after a quarantine with no
   beats (finding 36) is not tested.
-- ``make handoff-shift-power`` on r29 had not finished when this was written.
+- ``make handoff-shift-power`` on r29: stopped unfinished, to leave memory to the channel's sign-off.
 
 Hand-off
 --------
