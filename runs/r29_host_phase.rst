@@ -158,7 +158,8 @@ the same. Sign-off's function group ran again on the channel, since its bench co
     PASS  lock, design, bench (16 items), coverage, gatesim (24 items), mutants (2 items)
     note: survivor 1, 13, 20 (the same as in r28)
 
-The channel's whole sign-off was not run again: r28's ``SIGNOFF PASS crd_channel`` stands on the same layout.
+The channel's whole sign-off then ran again (``make signoff-channel SIGNOFF_FLAGS=--record SIGNOFF_RUN_CORES=8``,
+16:08 to 17:29 UTC): ``SIGNOFF PASS crd_channel: 27 passed``, and ``--record`` left ``runs/signoff.csv`` unchanged.
 
 Sign-off
 --------
@@ -191,8 +192,8 @@ include the top's RTL through the channel's bench (``designs/crd_channel.json``)
 files. The function group that ran on the channel at ``fffe814`` passed, but only a whole run writes the
 report that ``levels`` reads. ``signoff/pending`` lists ``jamun_crd:levels``. The channel's whole sign-off was
 started at 15:34 UTC with ``--record`` at 12 cores; the kernel stopped it for want of memory at 15:49, while the
-hand-off's shift power estimate ran beside it, and it was started again at 16:08 at 8 cores, alone. The top's
-whole sign-off has to follow it.
+hand-off's shift power estimate ran beside it, and it was started again at 16:08 at 8 cores, alone. It passed (above).
+The top's whole sign-off has to run again after it, which did not fit this session.
 
 Two mutants of the new logic survived. ``crd_rg_host_queue.sv:39`` (every push clearing every age in host 1's
 queue) now fails the bench's new hold-back check (``56aaf70``); the sign-off ran before it. ``crd_rg_align.sv:33``

@@ -49,6 +49,45 @@ Top, ``signoff run signoff/jamun_crd.toml -j 12 --record``::
     SIGNOFF FAIL jamun_crd (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
     make: *** [signoff.mk:37: signoff-top] Error 1
 
+Channel, the whole sign-off after the top's, ``signoff run signoff/crd_channel.toml -j 8 --record``, 16:08 to 17:29 UTC::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  grid         7 of 7 items passed, 53 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  macros       7 of 7 items passed, 69 s
+    PASS  crossings    8 of 8 items passed, 188 s
+    PASS  equiv        6 of 6 items passed, 364 s
+    PASS  bench        16 of 16 items passed, 397 s
+    PASS  lvs          7 of 7 items passed, 432 s
+    PASS  parasitics   3 of 3 items passed, 469 s
+    PASS  electrical   13 of 13 items passed, 470 s
+    PASS  slack        36 of 36 items passed, 473 s
+    PASS  corners      11 of 11 items passed, 473 s
+    PASS  coverage     3 of 3 items passed, 634 s
+    PASS  drc          3 of 3 items passed, 1778 s
+    PASS  rtl          7 of 7 items passed, 1882 s
+    PASS  routing      5 of 5 items passed, 1896 s
+    PASS  gatesim      24 of 24 items passed, 2000 s
+    PASS  power        4 of 4 items passed, 2024 s
+    PASS  ir           2 of 2 items passed, 2143 s
+    PASS  mutants      2 of 2 items passed, 2162 s
+    PASS  exceptions   3 of 3 items passed, 4829 s
+    PASS  clocks       13 of 13 items passed, 4830 s
+    PASS  constrained  19 of 19 items passed, 4830 s
+    PASS  sdc          21 of 21 items passed, 4833 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17447 wire_length_um=1.0216e+06 power_mw=93.831 period_ns=0.952 setup_slac
+    SIGNOFF PASS crd_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 Channel, sign-off's function group only, with the new top in its bench, at ``fffe814``
 (``signoff run signoff/crd_channel.toml --only lock,design,bench,gatesim,coverage,mutants -j 4``)::
 
