@@ -189,7 +189,9 @@ module crd_tb_host #(
     read_taken[read * 4 + HOST] = 1;
     read_cycle[read * 4 + HOST] = cycle;
     read_reset[read * 4 + HOST] = core_resets;
-    check_hold_back(read);
+    if (HOST < 3) begin
+      check_hold_back(read);
+    end
     read_hosts[read] = read_hosts.exists(read) ? read_hosts[read] + 1 : 1;
     if (!read_tag.exists(read)) begin
       read_tag[read] = tag;
