@@ -165,7 +165,10 @@ $(2)/eco.odb: $(2)/eco.hash
 	$$(call pnr_stage,$(1),$(2),eco)
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/eco.odb
 
-$(2)/final.gds: $(2)/eco.odb scripts/def2gds.py $(4)
+# The merge reads the final DEF; its stamp keeps a fresh checkout from merging again an unchanged layout.
+$(2)/gds.hash: $(2)/final.def $(4) FORCE
+	@$$(STAMP) $$@ $$< $(4) $(5) scripts/def2gds.py
+$(2)/final.gds: $(2)/gds.hash
 	$$(KLAYOUT_PYTHON) scripts/def2gds.py --def $(2)/final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $$(foreach lef,$$(KIT_LEFS) $$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $$(PLATFORM_DIR)/lef/fakeram_256x64.lef $$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(5),--lef $$(lef)) \
 	  $$(foreach gds,$$(KIT_GDS) $(4),--gds $$(gds)) --allow-empty 'fake*' --out $$@ > $(2)/logs/gds.log 2>&1 \
