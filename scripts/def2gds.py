@@ -62,7 +62,11 @@ def main():
         print(f"no layout for {len(missing)} cells: {', '.join(sorted(missing)[:10])}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # Without dates, a merge of the same layout gives the same bytes, which sign-off's input hashes compare.
+    save = db.SaveLayoutOptions()
+    save.set_format_from_filename(args.out)
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: {replaced} cell layouts merged into {top.name}")
     return 0
 
