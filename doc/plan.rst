@@ -386,6 +386,6 @@ Verification
 - A transaction-level Python model (``model/crd_model.py``) gives the expected writes of every test case, accepting the free summation order.
 - Two Murphi models run by ``make model``. ``chunk_protocol.m`` covers tags, generation, epoch, split, reordered, poisoned and unsuccessful completions, close, release, cooling, quarantine and core reset with 2 hosts, 2 slots and 2 beats. ``accumulator_pipeline.m`` covers the pipeline cycle by cycle with 3 hosts, 2 slots and 2 beats and forwarding at distances 1 to 5, where host ``h`` adds 2^h modulo 16 instead of an FP32 value. Neither model has the crossbar, the merge chain, ECC, descriptors or the ring.
 - A formal proof of the SEC-DED encoder and decoder over the three input classes above (``formal/secded.sby``, on smtbmc with z3). Its fault task runs the same proof on a broken decoder and must fail.
-- The top-level testbench, written from the interface, checks every write against the model. Its runs, named by ``+test=``, are ``workload`` (``FIGURE host_gbps``), ``latency`` (``FIGURE latency_cycles``), ``reorder_split``, ``errors``, ``faults``, ``backpressure``, ``distance``, ``ring``, ``resets``, ``reset_sweep`` and the ``rate_*`` runs, which judge the rate with hosts of unequal latency and with completions out of order. The Design review names the run that covers each of its findings.
-- Sign-off runs the installed command on the channel and on the top. Its bench holds at most twelve runs, so the top's sign-off takes ``rate_skew5``, ``rate_skew7`` and ``rate_late1`` as an extra bench, which counts for coverage and mutants. Our own scripts add flat timing across the hierarchy, a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.
+- The top-level testbench, written from the interface, checks every write against the model. Its runs, named by ``+test=``, are ``workload`` (``FIGURE host_gbps``), ``latency`` (``FIGURE latency_cycles``), ``reorder_split``, ``errors``, ``faults``, ``backpressure``, ``distance``, ``ring``, ``resets``, ``reset_sweep`` the ``rate_*`` runs, which judge the rate with hosts of unequal latency and with completions out of order, and ``phase_sparse``, which checks each move of host 3 against the phases on light traffic. The Design review names the run that covers each of its findings.
+- Sign-off runs the installed command on the channel and on the top. Its bench holds at most twelve runs, so the top's sign-off takes ``rate_skew5``, ``rate_skew7``, ``rate_late1`` and ``phase_sparse`` as an extra bench, which counts for coverage and mutants. Our own scripts add flat timing across the hierarchy, a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.
 - Results stand in ``runs/``. This plan records none of them, and its figures are estimates until a run replaces them.

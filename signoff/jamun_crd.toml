@@ -42,11 +42,12 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 
 # RATE WITH UNEQUAL HOST LATENCIES
 # The main bench holds twelve runs, the most it may have. These runs give host 3 or host 1 a later answer, so
-# that the phase of host 3's stream is corrected, and they fail when it is not.
+# that the phase of host 3's stream is corrected, and they fail when it is not. phase_sparse checks each
+# correction against the phases on light traffic.
 [[extra_bench]]
 top = "crd_tb"
 files = ["tb/crd_tb_pkg.sv", "tb/crd_tb_host.sv", "tb/crd_tb_east.sv", "tb/crd_tb_ring.sv", "tb/crd_tb.sv"]
-plusargs = ["+test=rate_skew5", "+test=rate_skew7", "+test=rate_late1"]
+plusargs = ["+test=rate_skew5", "+test=rate_skew7", "+test=rate_late1", "+test=phase_sparse"]
 
 # STRUCTURE
 [[allow]]

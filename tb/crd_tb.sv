@@ -583,9 +583,131 @@ module crd_tb;
     end
   endtask
 
+  // PHASE ALIGNMENT
+  // A decision is judged from the beats taken up to each cutoff in this range before
+  // cpl3_ready falls, because the station's delay to the alignment unit is not specified.
+  // Every pause of phase_sparse under seeds 0 to 3 met the cutoff of 4 cycles and no other
+  // common one, so the range holds only that value. Widen it if that delay changes.
+  localparam int CUTOFF_NEAREST = 4;
+  localparam int CUTOFF_FARTHEST = 4;
+
+  longint pause_starts [$];
+  int     pause_lengths [$];
+  bit     pause_at [longint];
+  longint pause_fall = -1;
+
+  // A case with the phase check is too light for a station to hold back a beat, so every
+  // run of cpl3_ready low after start-up is taken as a move of host 3.
+  always @(posedge core_sample) begin
+    if (phase_check && core_started && !core_reset_low && cycle > core_rise_cycle + READY_RISE) begin
+      if (cpl_ready[3] !== 1'b1 && pause_fall < 0) begin
+        pause_fall = cycle;
+      end else if (cpl_ready[3] === 1'b1 && pause_fall >= 0) begin
+        pause_starts.push_back(pause_fall);
+        pause_lengths.push_back(int'(cycle - pause_fall));
+        pause_at[pause_fall] = 1;
+        pause_fall = -1;
+      end
+    end
+  end
+
+  task automatic report_alignment();
+    longint first;
+    longint instant;
+    int     judged = 0;
+    int     holds = 0;
+    int     quiet = 0;
+    step_name = "phase alignment";
+    if (pause_fall >= 0) begin
+      fail($sformatf("cpl3_ready has been low since cycle %0d", pause_fall));
+    end
+    if (pause_starts.size() == 0) begin
+      fail("cpl3_ready never went low, so no alignment decision could be judged");
+      return;
+    end
+
+    // Pauses
+    first = pause_starts[0];
+    foreach (pause_starts[index]) begin
+      longint start;
+      int     length;
+      bit     matched;
+      string  phases;
+      start = pause_starts[index];
+      length = pause_lengths[index];
+      matched = 0;
+      phases = "";
+      if (length < PAUSE_SHORTEST || length > PAUSE_LONGEST) begin
+        fail($sformatf("cpl3_ready was low for %0d cycles from cycle %0d, outside %0d to %0d",
+                       length, start, PAUSE_SHORTEST, PAUSE_LONGEST));
+      end
+      if ((start - first) % DECISION_INTERVAL != 0) begin
+        fail($sformatf("pause at cycle %0d is %0d cycles after the first one at %0d, not a multiple of %0d",
+                       start, start - first, first, DECISION_INTERVAL));
+      end
+      for (int cutoff = CUTOFF_NEAREST; cutoff <= CUTOFF_FARTHEST; cutoff++) begin
+        int relative;
+        int move;
+        move = required_move(start - cutoff, relative);
+        if (move == length) begin
+          matched = 1;
+        end
+        phases = {phases, $sformatf(" %0d", relative)};
+      end
+      if (!matched) begin
+        fail($sformatf("pause of %0d cycles at cycle %0d, but host 3's phase relative to host 1 is%s at cutoffs %0d to %0d",
+                       length, start, phases, CUTOFF_NEAREST, CUTOFF_FARTHEST));
+      end
+    end
+
+    // Decision instants
+    instant = first - DECISION_INTERVAL * ((first - core_rise_cycle) / DECISION_INTERVAL);
+    for (; instant + PHASE_ROUND < cycle; instant += DECISION_INTERVAL) begin
+      bit    move_everywhere;
+      bit    hold_everywhere;
+      bit    beats_everywhere;
+      string phases;
+      if (pause_at.exists(instant)) begin
+        judged++;
+        continue;
+      end
+      move_everywhere = 1;
+      hold_everywhere = 1;
+      beats_everywhere = 1;
+      phases = "";
+      for (int cutoff = CUTOFF_NEAREST; cutoff <= CUTOFF_FARTHEST; cutoff++) begin
+        int relative;
+        if (required_move(instant - cutoff, relative) == 0) begin
+          move_everywhere = 0;
+        end else begin
+          hold_everywhere = 0;
+        end
+        beats_everywhere &= relative >= 0;
+        phases = {phases, $sformatf(" %0d", relative)};
+      end
+      if (move_everywhere) begin
+        fail($sformatf("no pause at cycle %0d, but host 3's phase relative to host 1 is%s at cutoffs %0d to %0d",
+                       instant, phases, CUTOFF_NEAREST, CUTOFF_FARTHEST));
+      end else if (hold_everywhere) begin
+        judged++;
+        holds++;
+        quiet += int'(!beats_everywhere);
+      end
+    end
+
+    note($sformatf("alignment: %0d pauses, %0d decisions judged (%0d without a move, %0d of them with no beat from host 1 or 3)",
+                   pause_starts.size(), judged, holds, quiet));
+    if (holds - quiet == 0) begin
+      fail("no decision without a move was judged while hosts 1 and 3 both took beats");
+    end
+  endtask
+
   // FIGURES
   task automatic report_figures();
     step_name = "figures";
+    if (phase_check) begin
+      report_alignment();
+    end
     if (distance_report) begin
       note($sformatf("%0d timed beats, %0d taken after their planned cycle (worst %0d cycles late)",
                      timed_beats, timed_late, timed_worst));

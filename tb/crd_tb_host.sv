@@ -229,6 +229,11 @@ module crd_tb_host #(
       return;
     end else begin
       positions = 1 << ((256 - int'(header[43:32])) / 64 + beat);
+      if (phase_check && (HOST == 1 || HOST == 3)) begin
+        phase_cycles[HOST].push_back(cycle);
+        phase_slots[HOST].push_back(4 * int'(read_records[current.read][295:288])
+                                    + (256 - int'(header[43:32])) / 64 + beat);
+      end
       if (distance_report && !(landed.exists(key) && (landed[key] & positions) != 0)) begin
         hops = HOST - int'(read_records[current.read][295:288]);
         hops = hops < 0 ? -hops : hops;

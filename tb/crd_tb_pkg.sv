@@ -14,6 +14,15 @@ package crd_tb_pkg;
   localparam real HOST_RATE_FLOOR = 67.0;   // GB/s in and out at every host
   localparam int FORMAT_VERSION = 2;
 
+  // ALIGNMENT RULE
+  localparam int DECISION_INTERVAL = 512;
+  localparam int PHASE_ROUND = 16;
+  localparam int SAFE_LOW = 2;
+  localparam int SAFE_HIGH = 10;
+  localparam int PHASE_TARGET = 6;
+  localparam int PAUSE_SHORTEST = 5;
+  localparam int PAUSE_LONGEST = 11;
+
   // CASE FILES
   logic [63:0]  case_words [int];
   logic [127:0] ring_steps [int];
@@ -47,6 +56,7 @@ package crd_tb_pkg;
   bit     reorder_unplanned;
   bit     shuffle_due;
   bit     judge_rate;
+  bit     phase_check;
   int     window_first;
   int     window_last;
   longint case_timeout;
@@ -95,6 +105,10 @@ package crd_tb_pkg;
   int         timed_beats;
   int         timed_late;
   longint     timed_worst;
+
+  // PHASES
+  longint phase_cycles [HOSTS][$];          // take cycle of every data beat at hosts 1 and 3
+  int     phase_slots [HOSTS][$];           // 4 * channel + position of the same beat
 
   // WRITES
   bit expect_seen [int];                    // record * 4 + host
@@ -174,6 +188,41 @@ package crd_tb_pkg;
                        host, read, read_cycle[read * 4 + host] - read_cycle[read * 4], 4 * host));
       end
     end
+  endfunction
+
+  // PHASES
+  function automatic int last_phase_beat(int host, longint limit);
+    int found = -1;
+    foreach (phase_cycles[host][index]) begin
+      if (phase_cycles[host][index] > limit) begin
+        break;
+      end
+      found = index;
+    end
+    return found;
+  endfunction
+
+  // Length of the move that the last beats taken up to cycle limit ask for, 0 for none.
+  // Relative is -1 when host 1 or host 3 took no beat in the interval before limit.
+  function automatic int required_move(longint limit, output int relative);
+    int     last1;
+    int     last3;
+    longint phase1;
+    longint phase3;
+    relative = -1;
+    last1 = last_phase_beat(1, limit);
+    last3 = last_phase_beat(3, limit);
+    if (last1 < 0 || last3 < 0 || phase_cycles[1][last1] <= limit - DECISION_INTERVAL
+        || phase_cycles[3][last3] <= limit - DECISION_INTERVAL) begin
+      return 0;
+    end
+    phase1 = phase_cycles[1][last1] - phase_slots[1][last1];
+    phase3 = phase_cycles[3][last3] - phase_slots[3][last3];
+    relative = int'(((phase3 - phase1) % PHASE_ROUND + PHASE_ROUND) % PHASE_ROUND);
+    if (relative >= SAFE_LOW && relative <= SAFE_HIGH) begin
+      return 0;
+    end
+    return (PHASE_TARGET - relative + PHASE_ROUND) % PHASE_ROUND;
   endfunction
 
   // RANDOM STREAMS
@@ -274,6 +323,7 @@ package crd_tb_pkg;
     deliver_stale = case_words[15][0];
     distance_report = case_words[15][1];
     judge_rate = case_words[15][2];
+    phase_check = case_words[15][3];
     window_first = int'(case_words[16]);
     window_last = int'(case_words[17]);
     case_timeout = longint'(case_words[18]);

@@ -124,6 +124,7 @@ class Case:
         self.deliver_stale = False
         self.distance_report = False
         self.judge_rate = False
+        self.phase_check = False
         self.window_beats = (0, 0)
         self.timeout = 200000
         self.data_source = None
@@ -348,7 +349,7 @@ class Case:
         for low, high, rq, wr, gap in self.hosts:
             params.append(low | high << 16 | rq << 32 | wr << 40 | gap << 48)
         params += [int(self.deliver_stale) | int(self.distance_report) << 1
-                   | int(self.judge_rate) << 2,
+                   | int(self.judge_rate) << 2 | int(self.phase_check) << 3,
                    self.window_beats[0], self.window_beats[1],
                    self.timeout]
         write_hex(folder / "case.hex", 64, params, end=False)
@@ -463,6 +464,30 @@ def case_rate_equal():
 
 def case_rate_split():
     return case_rate("rate_split", 26, [(150, 150)] * m.HOSTS, split=True)
+
+
+def case_phase_sparse():
+    """Short descriptors far apart, with gaps inside completions, so that no station is ever
+    held back and the last beats of hosts 1 and 3 before a decision rarely share a cycle."""
+    case = Case("phase_sparse", 27)
+    case.hosts = [(150, 150, 0, 0, 64)] * 3 + [(220, 235, 0, 0, 64)]
+    case.phase_check = True
+    chunks = 8
+    descriptors = 48
+    pool = exact_values(case.rng, (m.HOSTS, m.BEATS * chunks, m.VALUES))
+    case.data_source = lambda record, beats: pool
+
+    case.start()
+    case.standard_windows((SOURCE_WINDOW, DESTINATION_WINDOW))
+    case.write(m.NODE_TOP, m.REG_CTRL, 1)
+    for index in range(descriptors):
+        case.push(virtual(SOURCE_WINDOW, index << 12), virtual(DESTINATION_WINDOW, index << 12),
+                  chunks)
+        case.wait(int(case.rng.integers(0, 400)))
+    case.poll_done(descriptors)
+    case.final_counters()
+    case.end()
+    return case
 
 
 def case_latency():
@@ -1148,7 +1173,8 @@ def case_resets():
 
 CASES = [case_workload, case_latency, case_reorder_split, case_errors, case_faults,
          case_backpressure, case_distance, case_ring, case_resets, case_rate_skew5,
-         case_rate_skew7, case_rate_late1, case_rate_jitter, case_rate_equal, case_rate_split]
+         case_rate_skew7, case_rate_late1, case_rate_jitter, case_rate_equal, case_rate_split,
+         case_phase_sparse]
 
 
 def main():
