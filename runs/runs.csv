@@ -51,3 +51,6 @@ r29c-top,jamun_crd,top RTL at fffe814,"no incremental pass (a0a4932): -44.1 ps a
 r29-ch,crd_channel,RTL frozen (0b6a5a5),"built again from an empty build folder at a0a4932: DEF, LEF and views equal r28's byte for byte, GDS and SPEF differ only in their dates; the figures are r28's sign-off of the same layout; sign-off's function group passed again",2.5,0.0,11.3,not read,0,17447
 r29-top,jamun_crd,top RTL at fffe814,"incremental pass timing-driven with the placer's repair passes held off (6ce36a3); routed repair by the layout tool; whole sign-off with --record: SIGNOFF FAIL, 28 passed, levels failed (the channel's report was r28's)",12.0,0.0,4.2,"291 after the tree (global route)",0,14800
 r29-ch2,crd_channel,RTL frozen (0b6a5a5),"whole sign-off again on the layout of r28 with the new top in its bench, after the top's run; --record left runs/signoff.csv unchanged (SIGNOFF PASS)",2.5,0.0,11.3,not read,0,17447
+r29-ch3,crd_channel,RTL frozen (0b6a5a5),"whole sign-off on the layout of r28 with the GDS merged again without dates (ab2a4f8) and the bench of f8267d0; --record left runs/signoff.csv unchanged (SIGNOFF PASS)",2.5,0.0,11.3,not read,0,17447
+r29-top2,jamun_crd,top RTL at fffe814,"whole sign-off on the layout of r29 with the GDS merged again without dates, after r29-ch3: SIGNOFF FAIL, 28 passed; levels failed only because signoff/pending still held its row",12.0,0.0,4.2,"291 after the tree (global route)",0,14800
+r29-top3,jamun_crd,top RTL at fffe814,"the same run with signoff/pending emptied: SIGNOFF PASS, 29 passed; --record left runs/signoff.csv unchanged",12.0,0.0,4.2,"291 after the tree (global route)",0,14800

@@ -1,6 +1,92 @@
 Sign-off report excerpts
 ========================
 
+Run r29, both levels again
+--------------------------
+
+The channel's and then the top's whole sign-off on the layouts of r29, with the GDS merged again without dates
+(``runs/r29_signoff.rst``). Lines are cut at 200 characters and notes are left out.
+
+Channel, ``make signoff-channel SIGNOFF_FLAGS=--record SIGNOFF_RUN_CORES=12``, 20:34 to 21:57 UTC::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  macros       7 of 7 items passed, 65 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  bench        16 of 16 items passed, 130 s
+    PASS  crossings    8 of 8 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 212 s
+    PASS  lvs          7 of 7 items passed, 366 s
+    PASS  equiv        6 of 6 items passed, 379 s
+    PASS  electrical   13 of 13 items passed, 408 s
+    PASS  parasitics   3 of 3 items passed, 408 s
+    PASS  slack        36 of 36 items passed, 412 s
+    PASS  corners      11 of 11 items passed, 413 s
+    PASS  rtl          7 of 7 items passed, 926 s
+    PASS  routing      5 of 5 items passed, 1356 s
+    PASS  drc          3 of 3 items passed, 1392 s
+    PASS  gatesim      24 of 24 items passed, 1426 s
+    PASS  mutants      2 of 2 items passed, 1496 s
+    PASS  power        4 of 4 items passed, 1580 s
+    PASS  ir           2 of 2 items passed, 1699 s
+    PASS  exceptions   3 of 3 items passed, 4836 s
+    PASS  clocks       13 of 13 items passed, 4837 s
+    PASS  constrained  19 of 19 items passed, 4838 s
+    PASS  sdc          21 of 21 items passed, 4841 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=99872 die_area_um2=23829 core_area_um2=23467 cell_area_um2=17447 wire_length_um=1.0216e+06 power_mw=93.831 period_ns=0.952 setup_slac
+    SIGNOFF PASS crd_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Top, ``make signoff-top SIGNOFF_FLAGS=--record SIGNOFF_TOP_CORES=12``, 23:32 to 01:06 UTC, after an earlier run
+that failed ``levels`` only on its pending row (``nothing fails under the pending row jamun_crd:levels: remove
+the row``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 58 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 86 s
+    PASS  placement    4 of 4 items passed, 87 s
+    PASS  structure    7 of 7 items passed, 99 s
+    PASS  grid         7 of 7 items passed, 159 s
+    PASS  crossings    10 of 10 items passed, 208 s
+    PASS  bench        16 of 16 items passed, 249 s
+    PASS  coverage     3 of 3 items passed, 325 s
+    PASS  macros       15 of 15 items passed, 592 s
+    PASS  equiv        6 of 6 items passed, 598 s
+    PASS  gatesim      24 of 24 items passed, 678 s
+    PASS  parasitics   3 of 3 items passed, 1135 s
+    PASS  electrical   13 of 13 items passed, 1137 s
+    PASS  slack        36 of 36 items passed, 1144 s
+    PASS  power        4 of 4 items passed, 1145 s
+    PASS  corners      11 of 11 items passed, 1146 s
+    PASS  rtl          7 of 7 items passed, 1516 s
+    PASS  ir           2 of 2 items passed, 1547 s
+    PASS  lvs          7 of 7 items passed, 2018 s
+    PASS  mutants      2 of 2 items passed, 3001 s
+    PASS  drc          3 of 3 items passed, 3458 s
+    PASS  exceptions   3 of 3 items passed, 5109 s
+    PASS  clocks       13 of 13 items passed, 5110 s
+    PASS  constrained  19 of 19 items passed, 5110 s
+    PASS  sdc          21 of 21 items passed, 5117 s
+    PASS  routing      5 of 5 items passed, 5588 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_host_gbps=67.23 bench_latency_cycles=14 synth_cells=77251 die_area_um2=1.2613e+05 core_area_um2=1.2535e+05 cell_area_um2=14800 wire_length_um=9.7181e+05 power_mw=442.1 period_ns=0.952 s
+    SIGNOFF PASS jamun_crd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Run r29
 -------
 
