@@ -68,7 +68,21 @@ Not run
 - The own checks of ``make signoff`` were not repeated. They read the final netlists and parasitics, which
   did not change, and passed on r29 (``runs/r29_host_phase.rst``).
 - A release run (the last is r26).
-- ``make handoff`` built the hand-off again on the new GDS (20:20 UTC), and its shift power estimate was
-  stopped at 20:34 UTC to leave memory to the channel's sign-off. ``make -j3 handoff-check
-  handoff-shift-power`` was started at 01:14 UTC, after the top's sign-off, and its results are not part of
-  this record.
+- The shift power estimate of the hand-off (``make handoff-shift-power``). It was stopped twice, at 20:34 UTC to
+  leave memory to the channel's sign-off and at 01:38 UTC when the session's time ran short, so the documents'
+  shift power is still r26's.
+
+Hand-off
+--------
+
+``make handoff`` built the hand-off again on the new GDS (20:20 UTC). ``make handoff-check``, after the top's
+sign-off (01:14 to 01:37 UTC), agreed with it within 1.5 ps on every judged figure, the same table as on r29's
+first sign-off::
+
+    mode   check  corner  hand-off  sign-off difference      flat  (ps)
+    func   setup  SS          13.5      12.0       +1.5       2.8
+    func   hold   FF           5.2       4.5       +0.7       5.2
+    shift  setup  SS        4552.8    4552.8       -0.0    4541.2
+    shift  hold   FF           4.9       4.2       +0.7       4.9
+
+The four channel views in the hand-off equal those that the top was built on.
