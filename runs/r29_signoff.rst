@@ -1,5 +1,5 @@
 Run r29: both levels signed off again
-====================================
+=====================================
 
 Why the runs were repeated
 --------------------------
@@ -28,7 +28,7 @@ were merged again, without dates.
 What was run
 ------------
 
-On 2026-12-27, in ``/work/main`` with ``build`` linked to the build folder of r29:
+From 2026-12-27 20:16 to 2026-12-28 01:37 UTC, in ``/work/main`` with ``build`` linked to the build folder of r29:
 
 - ``make route-top views-channel``: only the two GDS merges ran (20:16 to 20:19 UTC).
 - ``make bench``: the twenty earlier runs gave their earlier results, and ``phase_sparse`` passed (20 moves,
