@@ -41,10 +41,13 @@ signoff-own: signoff-flat-timing signoff-clock-tree signoff-hold signoff-vt sign
 
 # FLAT TIMING
 # Both routed netlists with each level's final extraction, one session for each mode and corner.
-FLAT_INPUTS := $(CHANNEL)/final.spef $(TOP)/final.spef $(CHANNEL)/final.v $(TOP)/final.v flow/kit.tcl flow/flat_timing.tcl
-$(CHECK_DIR)/flat/%.slow.slack: $(FLAT_INPUTS)
+FLAT_INPUTS := $(CHANNEL)/final.spef $(TOP)/final.spef $(CHANNEL)/final.v $(TOP)/final.v
+$(CHECK_DIR)/flat/inputs.hash: $(FLAT_INPUTS) FORCE
+	@$(STAMP) $@ $(FLAT_INPUTS) flow/kit.tcl flow/flat_timing.tcl flow/crd_channel.cfg.tcl flow/jamun_crd.cfg.tcl $(CHECK_SDC) \
+	  --text "$(PNR_VERSION)"
+$(CHECK_DIR)/flat/%.slow.slack: $(CHECK_DIR)/flat/inputs.hash
 	$(call pnr_check,jamun_crd,$(TOP),flat_timing,$(CHECK_DIR),flat_$*_slow,MODE=$* CORNER=SS)
-$(CHECK_DIR)/flat/%.fast.slack: $(FLAT_INPUTS)
+$(CHECK_DIR)/flat/%.fast.slack: $(CHECK_DIR)/flat/inputs.hash
 	$(call pnr_check,jamun_crd,$(TOP),flat_timing,$(CHECK_DIR),flat_$*_fast,MODE=$* CORNER=FF)
 
 signoff-flat-timing: $(FLAT_SLACK)
