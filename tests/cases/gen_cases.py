@@ -466,6 +466,11 @@ def case_rate_split():
     return case_rate("rate_split", 26, [(150, 150)] * m.HOSTS, split=True)
 
 
+def case_rate_deep():
+    """Host 3 five cycles late, near the latency up to which full rate holds."""
+    return case_rate("rate_deep", 28, [(440, 440)] * 3 + [(445, 445)])
+
+
 def case_phase_sparse():
     """Short descriptors far apart, with gaps inside completions, so that no station is ever
     held back and the last beats of hosts 1 and 3 before a decision rarely share a cycle."""
@@ -1174,7 +1179,7 @@ def case_resets():
 CASES = [case_workload, case_latency, case_reorder_split, case_errors, case_faults,
          case_backpressure, case_distance, case_ring, case_resets, case_rate_skew5,
          case_rate_skew7, case_rate_late1, case_rate_jitter, case_rate_equal, case_rate_split,
-         case_phase_sparse]
+         case_phase_sparse, case_rate_deep]
 
 
 def main():
