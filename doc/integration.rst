@@ -54,7 +54,7 @@ VDD and VSS come in on M8 (horizontal) and M9 (vertical) straps, 2.0 um wide, on
 
 The bumps that sign-off's drop analysis feeds from (``signoff/jamun_crd.toml``, written by ``scripts/bump_sources.py`` from the top's DEF) stand on the M9 straps every 30 um in both directions: VDD at x = 8.04 + 30 i um, VSS at x = 3.04 + 30 i um (i = 0 to 9), and both rails at y = 15.531 + 30 j um (j = 0 to 13), 140 feed points per rail.
 
-Sign-off's power from the sustained workload (``+test=workload``, its switching activity without cell delays, so glitches are left out) was 442.2 mW for the block at TT (run r28), 0.63 A per rail at 0.7 V, of which each channel took 93.8 mW in its own run. Sign-off's power cannot give the power of shift, since its simulation holds the scan inputs. An estimate stands in (``make handoff-shift-power``, ``flow/shift_power.tcl``, run on r25's hand-off at commit ``d4675db``): a standard timer reads the hand-off at TT with the shift constraints, every register's output changing on half of the 10 ns shift cycles as random patterns do, and carries that activity through the logic. It gives 95.2 mW for the block, 0.14 A per rail, of which each channel takes 20.2 to 20.7 mW; with every register held it gives 38.6 mW, of which 20.7 mW are the SRAMs, whose views charge their clock pins on every cycle whether enabled or not. Glitches are not counted. The drop in shift was not analysed; since the static drop grows linearly with the currents and every channel and the top draw under a quarter of their functional power in shift, it is expected under a quarter of the functional drop, but no analysis shows it. The static drop was 0.114% on VDD and 0.109% on VSS inside a channel (r28, against its 0.5% share) and 0.61% and 0.87% at the top with the channels' current (r28, against 1.5%).
+Sign-off's power from the sustained workload (``+test=workload``, its switching activity without cell delays, so glitches are left out) was 442.2 mW for the block at TT (run r28), 0.63 A per rail at 0.7 V, of which each channel took 93.8 mW in its own run. Sign-off's power cannot give the power of shift, since its simulation holds the scan inputs. An estimate stands in (``make handoff-shift-power``, ``flow/shift_power.tcl``, run on r29's hand-off in run r30): a standard timer reads the hand-off at TT with the shift constraints, every register's output changing on half of the 10 ns shift cycles as random patterns do, and carries that activity through the logic. It gives 95.5 mW for the block, 0.14 A per rail, of which each channel takes 20.2 to 20.7 mW; with every register held it gives 38.6 mW, of which 20.7 mW are the SRAMs, whose views charge their clock pins on every cycle whether enabled or not. Glitches are not counted. The drop in shift was not analysed; since the static drop grows linearly with the currents and every channel and the top draw under a quarter of their functional power in shift, it is expected under a quarter of the functional drop, but no analysis shows it. The static drop was 0.114% on VDD and 0.109% on VSS inside a channel (r28, against its 0.5% share) and 0.61% and 0.87% at the top with the channels' current (r28, against 1.5%).
 
 Each channel is a hardened partition whose supply pins are its own M6 straps, which the top's M7 straps cross and join by vias. In the channel's LEF each strap is written as a row of 5 um pins on the same metal, cut midway between the top's M7 straps, so that every M7 via lands inside one piece. The metal and the vias are the same as with whole straps. The drop analysis puts a block's current at the centre of each of its pin shapes, so whole straps fed each channel's 135 mA in on its centre line, where the top read 2.5% on VDD and 3.2% on VSS (r19), while the pieces spread it along the straps as the channel's M5 straps take it out (0.61% and 0.87%, r21). To compare, the top's grid was built with the whole-strap LEF and with the pieces, and the two via sets were listed and compared one by one: both had the same 325,463 vias at the same places. The LEF of the pieces is the abstract that the block is signed off with.
 
