@@ -4,7 +4,8 @@ BENCH_RUNS := "+test=workload" "+test=latency" "+test=reorder_split" "+test=dist
   "+test=ring" "+test=resets" "+test=resets +seed=2" "+test=reset_sweep" \
   "+test=rate_skew5" "+test=rate_skew7" "+test=rate_late1" "+test=rate_late1 +reorder" \
   "+test=rate_jitter" "+test=rate_jitter +reorder" "+test=rate_equal +shuffle" \
-  "+test=rate_split +shuffle" "+test=phase_sparse" "+test=rate_deep"
+  "+test=rate_split +shuffle" "+test=phase_sparse" "+test=rate_deep" \
+  "+test=rate_reset"
 BENCH_FILES := tb/crd_tb_pkg.sv tb/crd_tb_host.sv tb/crd_tb_east.sv tb/crd_tb_ring.sv tb/crd_tb.sv
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 4

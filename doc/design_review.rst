@@ -254,7 +254,7 @@ The alignment of host 3 against host 1 was worked through the plan by a reviewer
      - An interval without beats, as after a core reset during the quarantine, must move nothing, and the plan gave no reset values.
      - minor
      - The unit moves only when hosts 1 and 3 have both taken a data beat since the last decision. The plan now says so and gives the reset values (hold-back 12 cycles, no pause).
-     - testbench runs ``test=resets``, ``resets +seed=2`` and ``reset_sweep`` pass; no run checks the unit after a quarantine
+     - testbench runs ``test=resets``, ``resets +seed=2`` and ``reset_sweep``, and ``test=rate_reset``, in which host 3 must be moved again after a core reset and its quarantine
    * - 37
      - The out-of-order miss was argued from the runs' order. The requirements allow any order within the open slots, and a switch that groups 64 reads by channel sends one channel 192 beats ahead, holding every host near a quarter of the rate.
      - serious

@@ -471,6 +471,39 @@ def case_rate_deep():
     return case_rate("rate_deep", 28, [(440, 440)] * 3 + [(445, 445)])
 
 
+def case_rate_reset():
+    """Host 3 five cycles late, with a core reset in mid-traffic, so that host 3 must be moved
+    again after the quarantine. The rate is judged on the traffic after the reset."""
+    case = Case("rate_reset", 29)
+    case.hosts = [(150, 150, 0, 0, 0)] * 3 + [(155, 155, 0, 0, 0)]
+    case.judge_rate = True
+    chunks = RATE_CHUNKS
+    before = 600
+    pool = exact_values(case.rng, (m.HOSTS, m.BEATS * chunks, m.VALUES))
+    case.data_source = lambda record, beats: pool
+
+    case.start()
+    case.standard_windows((SOURCE_WINDOW, DESTINATION_WINDOW))
+    case.push(virtual(SOURCE_WINDOW, 4 << 18), virtual(DESTINATION_WINDOW, 4 << 18), chunks)
+    case.write(m.NODE_TOP, m.REG_CTRL, 1)
+    case.wait_writes(before)
+    case.reset(core=True)
+
+    case.start()
+    for index in range(4):
+        case.push(virtual(SOURCE_WINDOW, index << 18),
+                  virtual(DESTINATION_WINDOW, index << 18), chunks)
+    case.write(m.NODE_TOP, m.REG_CTRL, 1)
+    case.poll_done(4)
+    case.final_counters()
+    case.end()
+
+    # The window starts well after the beats that left before the reset.
+    total = 4 * m.BEATS * chunks
+    case.window_beats = (before + 200 + total // 6, before + total - total // 6)
+    return case
+
+
 def case_phase_sparse():
     """Short descriptors far apart, with gaps inside completions, so that no station is ever
     held back and the last beats of hosts 1 and 3 before a decision rarely share a cycle."""
@@ -1179,7 +1212,7 @@ def case_resets():
 CASES = [case_workload, case_latency, case_reorder_split, case_errors, case_faults,
          case_backpressure, case_distance, case_ring, case_resets, case_rate_skew5,
          case_rate_skew7, case_rate_late1, case_rate_jitter, case_rate_equal, case_rate_split,
-         case_phase_sparse, case_rate_deep]
+         case_phase_sparse, case_rate_deep, case_rate_reset]
 
 
 def main():
