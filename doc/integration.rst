@@ -69,7 +69,7 @@ clk_ring   ``clk_ring``, asynchronous          4.0 ns    120 / 8 ps
 clk_scan   ``clk_core`` and ``clk_ring``       10 ns     120 / 8 ps
 =========  ==================================  ========  ===============
 
-The block's insertion delay is at most 650 ps, so that its port registers are clocked together with the stations outside. Port delays count from the clock's mean arrival at the top's own registers, which is 363.5 ps at SS and 230.8 ps at FF on ``clk_core``, and 382.4 ps and 245.3 ps on ``clk_ring`` (run r28, flat timing). The registers behind each interface lie within 30 ps of that mean at the top and 15 ps in the channel; at the top's tree stage those behind the west ports lay from -4.8 to +25.2 ps, and those behind the east and ring ports within 5 ps. ``doc/clock_schedule.rst`` gives the insertion delay and skew of each partition and of the block, the scheduled offset of each check bank's ``wclk`` with its measured arrival, and these means; it is generated from the flat timing of the layouts it names. The hand-off constraints (``make handoff``) write each budget against a named reference register, with the mean at each corner as a comment.
+The block's insertion delay is at most 650 ps, so that its port registers are clocked together with the stations outside. Port delays count from the clock's mean arrival at the top's own registers, which is 386.1 ps at SS and 241.0 ps at FF on ``clk_core``, and 428.2 ps and 269.4 ps on ``clk_ring`` (run r29, flat timing). The registers behind each interface lie within 30 ps of that mean at the top and 15 ps in the channel. At the top's tree stage of r29 every port register lay within 7 ps of its clock's mean. ``doc/clock_schedule.rst`` gives the insertion delay and skew of each partition and of the block, the scheduled offset of each check bank's ``wclk`` with its measured arrival, and these means; it is generated from the flat timing of the layouts it names. The hand-off constraints (``make handoff``) write each budget against a named reference register, with the mean at each corner as a comment.
 
 ==========================================  =============  ============
 Ports                                       Inside block   Left outside
@@ -97,14 +97,14 @@ Scan
 
 There are 20 chains. ``scan_in[3:0]`` to ``scan_in[15:12]`` run through channels 0 to 3, four chains each, and ``scan_in[19:16]`` through the top, with ``scan_out`` on the same bits. In shift the chip's clock controller drives a 10 ns scan clock on both clock pins, ``scan_en`` is high and both resets are held high. A chain that passes from the ``clk_core`` tree to the ``clk_ring`` tree has a lockup latch there. SRAM enables are forced off while ``scan_en`` is high, so shifting leaves the memories as they were. Capture is not timed by the block's constraints.
 
-In ``shift`` every data and scan port is timed against ``clk_scan`` with 4 ns of the 10 ns period left outside on each side, so ``scan_in`` must settle within 6 ns of the scan clock's edge at the block and ``scan_out`` is valid 6 ns after it at the latest; flat timing of r25 left 4.34 ns of setup slack in shift. In ``func`` the scan ports shift nothing and only settle within the cycle: 95 ps are left outside on each side. The chains are up to 5,369 flops long, so one load takes 5,369 scan clocks (53.7 us at 10 ns). Both clock pins take the scan clock; the top's ``clk_ring`` tree may reach the channels from 20 ps before to 60 ps after ``clk_core``, the window that the channels' layout closes.
+In ``shift`` every data and scan port is timed against ``clk_scan`` with 4 ns of the 10 ns period left outside on each side, so ``scan_in`` must settle within 6 ns of the scan clock's edge at the block and ``scan_out`` is valid 6 ns after it at the latest; flat timing of r29 left 4.53 ns of setup slack in shift. In ``func`` the scan ports shift nothing and only settle within the cycle: 95 ps are left outside on each side. The chains are up to 5,369 flops long, so one load takes 5,369 scan clocks (53.7 us at 10 ns). Both clock pins take the scan clock; the top's ``clk_ring`` tree may reach the channels from 20 ps before to 60 ps after ``clk_core``, the window that the channels' layout closes.
 
 Known limits and open items
 ---------------------------
 
 - Paths through the SRAMs are estimates, since the kit's SRAM views are typical only.
 - Shift-mode power is an estimate of our own at TT (above), and its drop was not analysed.
-- ``make handoff-check`` reads the top back from the hand-off views in a standard timer and compares it with sign-off, on the paths that the top's sign-off times: those through a channel's pins and those of the top's own logic. A path from a channel's register to a register of the same channel is left to the channel's own run and to the flat timing check. On the release run's views every figure agrees within 2.1 ps of sign-off, on the same worst paths (``runs/r25_handoff_scope.rst``). Until r24 it read both levels' parasitics reduced, which read the top's long wires short; it reads them in full since r25. Read flat over every path, the worst functional setup path at SS lies inside a channel at +2.8 ps; the check shows that figure and does not judge it.
+- ``make handoff-check`` reads the top back from the hand-off views in a standard timer and compares it with sign-off, on the paths that the top's sign-off times: those through a channel's pins and those of the top's own logic. A path from a channel's register to a register of the same channel is left to the channel's own run and to the flat timing check. On the views of r29 every judged figure agrees within 1.5 ps of the top's sign-off, on the same worst paths (``runs/r29_signoff.rst``). Until r24 it read both levels' parasitics reduced, which read the top's long wires short; it reads them in full since r25. Read flat over every path, the worst functional setup path at SS lies inside a channel at +2.8 ps; the check shows that figure and does not judge it.
 - About 40% of each channel's port connections reach a cell more than 20 um from the pin (r24, the same channel layout as r25), so much of each port's wire sits on the port net.
 
 Software bring-up
