@@ -3,7 +3,7 @@ Jamun-CRD integration notes
 
 Jamun-CRD is delivered as one hard block, ``jamun_crd``, with its four channel partitions inside. Its ports, registers and behaviour are given in the Jamun-CRD interface, and its design, floorplan and clocking in the Jamun-CRD plan.
 
-Each figure below names the run that made it. Run r28 built the present layouts at ``192e99c``. Release 1.0 is run r26 at ``8c5dbe9``, whose layouts are r25's byte for byte and whose channel r28 rebuilt with the same sign-off figures. The top of r26 and earlier had its write data pins interleaved by bit.
+Each figure below names the run that made it. Run r28 built the present channel layout at ``192e99c`` and run r29 the present top at ``6ce36a3``. Release 1.1 is run r30 at ``0fc10c0``, which rebuilt both byte for byte. Release 1.0 is run r26 at ``8c5dbe9``, whose top had its write data pins interleaved by bit.
 
 Views
 -----

@@ -54,3 +54,5 @@ r29-ch2,crd_channel,RTL frozen (0b6a5a5),"whole sign-off again on the layout of 
 r29-ch3,crd_channel,RTL frozen (0b6a5a5),"whole sign-off on the layout of r28 with the GDS merged again without dates (ab2a4f8) and the bench of f8267d0; --record left runs/signoff.csv unchanged (SIGNOFF PASS)",2.5,0.0,11.3,not read,0,17447
 r29-top2,jamun_crd,top RTL at fffe814,"whole sign-off on the layout of r29 with the GDS merged again without dates, after r29-ch3: SIGNOFF FAIL, 28 passed; levels failed only because signoff/pending still held its row",12.0,0.0,4.2,"291 after the tree (global route)",0,14800
 r29-top3,jamun_crd,top RTL at fffe814,"the same run with signoff/pending emptied: SIGNOFF PASS, 29 passed; --record left runs/signoff.csv unchanged",12.0,0.0,4.2,"291 after the tree (global route)",0,14800
+r30,crd_channel,RTL frozen (0b6a5a5),"release run: one make -j2 signoff from an empty build folder at 0fc10c0 with the release bars (SIGNOFF PASS); layout the same byte for byte as r28's, GDS included; area is sign-off's cell area",2.5,0.0,11.3,not read,0,17447
+r30-top,jamun_crd,top RTL at fffe814,"release run: one make -j2 signoff from an empty build folder at 0fc10c0 with the release bars (SIGNOFF PASS, 30 passed); layout the same byte for byte as r29's, GDS included",12.0,0.0,4.2,"291 after the tree (global route)",0,14800
