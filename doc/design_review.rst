@@ -233,7 +233,7 @@ The alignment of host 3 against host 1 was worked through the plan by a reviewer
    * - 32
      - Stations 0 and 2 share lane 0 southward, the mirror of stations 1 and 3. Host 0 six cycles late, or host 2 about ten cycles late, should make their bursts for channel 3 meet at channel 2's ``dn_out0``, and the unit does not watch that pair.
      - serious
-     - None needed. The sweep of every hold-back lost no rate for any phase of host 2 against host 0, and runs with host 0 two or six cycles late and host 2 two or ten cycles late moved 67.23 GB/s. A monitor of the lane arbiters shows why. The bursts do meet at ``dn_out0`` when host 0 is 3 to 9 cycles late or host 2 7 to 13 cycles late, but only for 2 to 15 cycles at the start. Station 0's burst for channel 3 is the last of its three southward bursts, and a local burst follows it, so the lane skid buffers take up its wait and host 0 never loses a cycle. Host 2 loses up to 5 cycles once, which moves its stream out of the meeting for good. Northward, station 3's burst for channel 0 is the first of three on the lane, so its wait reaches station 3, hosts 1 and 3 lose cycles alike (798 each with host 3 five cycles late), and their phases stay in the meeting.
+     - None needed. The sweep of every hold-back lost no rate for any phase of host 2 against host 0, and runs with host 0 two or six cycles late and host 2 two or ten cycles late moved 67.23 GB/s. A monitor of the lane arbiters shows why. The bursts do meet at ``dn_out0`` when host 0 is 3 to 9 cycles late or host 2 7 to 13 cycles late, but only for 2 to 15 cycles at the start. Station 0's burst for channel 3 is the last of its three southward bursts, and a local burst follows it, so the lane skid buffers take up most of its wait and host 0 loses at most one cycle. Host 2 loses up to 10 cycles once, which moves its stream out of the meeting for good. Northward, station 3's burst for channel 0 is the first of three on the lane, so its wait reaches station 3, hosts 1 and 3 lose cycles alike (798 each with host 3 five cycles late), and their phases stay in the meeting.
      - run r29: the hold-back sweep and four scratch runs; run r30: 30 scratch runs of host 0 or host 2 1 to 15 cycles late with the lane monitor
    * - 33
      - The unit decides on the last phases alone. A host 3 that swaps some reads with the ones two chunks later gives phases 8 cycles apart, and a decision on a swapped beat can move host 3 into the meeting range.

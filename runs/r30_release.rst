@@ -103,9 +103,9 @@ Top::
     SIGNOFF PASS jamun_crd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 - channel: setup +2.5 ps at SS, hold +11.3 ps at FF, drop 0.114% on VDD, 93.8 mW, 27 of 30 mutants
-  caught (20 of 20 in control logic); every recorded figure equal to r29's;
+  caught (20 of 20 in control logic); every recorded figure equal to r29's to the record's six digits;
 - top: setup +12.0 ps at SS, hold +4.2 ps at FF (shift), goals 67.23 GB/s, 14 cycles, 126,133 um2; drop
-  0.86% at worst with the channels' current; 442.1 mW; every recorded figure equal to r29's.
+  0.86% at worst with the channels' current; 442.1 mW; every recorded figure equal to r29's to the record's six digits.
 - The top's mutants: 27 of 30 caught (19 of 20 in control logic). A release counts the design's own bench
   alone, without the extra bench, so ``crd_rg_align.sv:33`` (the round count of the alignment unit stuck),
   which ``phase_sparse`` in the extra bench caught in r29, survived here. The main bench holds its twelve
@@ -161,8 +161,8 @@ These ran on main after ``0fc10c0``. None of them changes a layout or an input o
 - A scratch monitor of the lane arbiters (not committed), on a copy of the RTL whose alignment unit never
   moves host 3, with host 0 or host 2 one to fifteen cycles late (30 runs of 100 chunks a descriptor) and
   with host 3 five or six cycles late. Southward, the bursts of stations 0 and 2 met at channel 2's
-  ``dn_out0`` for 2 to 15 cycles in all, host 2 lost at most 5 cycles of ``cpl2_ready`` and every run moved
-  67.23 GB/s. Northward with host 3 five cycles late they met in 2,394 cycles at channel 1's ``up_out1``,
+  ``dn_out0`` for 2 to 15 cycles in all, host 2 lost at most 10 cycles of ``cpl2_ready`` and host 0 at most one, and every run
+  moved 67.23 GB/s. Northward with host 3 five cycles late they met in 2,394 cycles at channel 1's ``up_out1``,
   the wait reached station 3 through channels 2 and 3, and hosts 1 and 3 each lost 798 cycles (59.75 GB/s).
   Design review finding 32 gives the reason.
 
